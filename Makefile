@@ -1,2 +1,4 @@
 include flow/flow.mk
 include test.mk
+include tests/flush/flush.mk
+include scripts/checks.mk

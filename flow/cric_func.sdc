@@ -85,3 +85,8 @@ set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
 set_output_delay -clock clk -max 10.0 [get_ports scan_out*]
 set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 
+# With scan_en at 0 no flop loads its scan input, and the tester reads scan_out only in shift mode.
+# The chains run through the functional flops, so these paths exist in func but carry nothing.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+

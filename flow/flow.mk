@@ -20,12 +20,30 @@ FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_DIR)/common.tcl $(FLOW_DIR)/f
   $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/cric_func.sdc
 GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/cric_func.sdc
 PLACE_INPUTS := $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/cric_func.sdc
+SCAN_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/cric_func.sdc
+TREE_INPUTS := $(FLOW_BUILD)/4_1_scan.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cric_func.sdc
+BALANCE_INPUTS := $(FLOW_BUILD)/4_1_tree.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/cric_shift.sdc
+CTS_INPUTS := $(FLOW_BUILD)/4_2_balance.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/cric_func.sdc
+GRT_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/cric_func.sdc
+ROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl
+ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cric_func.sdc
+FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
+CLOCK_REPORT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/cric_shift.sdc
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: synth floorplan global_place place clean FORCE
+.PHONY: synth floorplan global_place place scan cts global_route route eco final clock_cts clock_final clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 global_place: $(FLOW_BUILD)/3_1_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
+scan: $(FLOW_BUILD)/4_1_scan.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+global_route: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
+final: $(FLOW_BUILD)/6_final.odb
+clock_cts: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_cts_$(corner).rpt)
+clock_final: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_final_$(corner).rpt)
 
 # CONTENT STAMPS
 # STAGE.inputs holds the checksums of a stage's inputs and is rewritten only when they change,
@@ -49,6 +67,36 @@ $(FLOW_BUILD)/global_place.inputs: $(GLOBAL_PLACE_INPUTS) FORCE
 $(FLOW_BUILD)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
+$(FLOW_BUILD)/scan.inputs: $(SCAN_INPUTS) FORCE
+	$(call stamp,$(SCAN_INPUTS))
+
+$(FLOW_BUILD)/tree.inputs: $(TREE_INPUTS) FORCE
+	$(call stamp,$(TREE_INPUTS))
+
+$(FLOW_BUILD)/balance.inputs: $(BALANCE_INPUTS) FORCE
+	$(call stamp,$(BALANCE_INPUTS))
+
+$(FLOW_BUILD)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/grt.inputs: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(FLOW_BUILD)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/eco.inputs: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FLOW_BUILD)/clock_cts.inputs: $(FLOW_BUILD)/4_cts.odb $(CLOCK_REPORT_INPUTS) FORCE
+	$(call stamp,$(FLOW_BUILD)/4_cts.odb $(CLOCK_REPORT_INPUTS))
+
+$(FLOW_BUILD)/clock_final.inputs: $(FLOW_BUILD)/6_final.odb $(CLOCK_REPORT_INPUTS) FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(CLOCK_REPORT_INPUTS))
+
 # STAGES
 # abc hangs on a long TMPDIR.
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.inputs
@@ -71,5 +119,42 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.inputs
 	$(PYTHON) $(FLOW_DIR)/image.py $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/reports/place.png $(IMAGE_LEFS) \
 	  > $(FLOW_BUILD)/logs/3_place_image.log 2>&1
 
+$(FLOW_BUILD)/4_1_scan.odb: $(FLOW_BUILD)/scan.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/scan_stitch.tcl > $(FLOW_BUILD)/logs/4_1_scan.log 2>&1
+
+$(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/tree.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/cts.tcl > $(FLOW_BUILD)/logs/4_1_tree.log 2>&1
+
+$(FLOW_BUILD)/4_2_balance.odb: $(FLOW_BUILD)/balance.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/clock_balance.tcl > $(FLOW_BUILD)/logs/4_2_balance.log 2>&1
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/cts_repair.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/global_route.tcl > $(FLOW_BUILD)/logs/5_1_grt.log 2>&1
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl > $(FLOW_BUILD)/logs/5_2_route.log 2>&1
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1
+	$(PYTHON) $(FLOW_DIR)/image.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/reports/final.png $(IMAGE_LEFS) \
+	  > $(FLOW_BUILD)/logs/6_final_image.log 2>&1
+
+# Clock insertion and skew, one corner a session; the report is kept when the limits are missed.
+$(FLOW_BUILD)/reports/clock_cts_%.rpt: $(FLOW_BUILD)/clock_cts.inputs
+	CLOCK_DB=$(FLOW_BUILD)/4_cts.odb CLOCK_CORNER=$* CLOCK_PARASITICS=placement CLOCK_REPORT=$@.new \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/clock_report.tcl > $(FLOW_BUILD)/logs/clock_cts_$*.log 2>&1; \
+	  status=$$?; mv $@.new $@; exit $$status
+
+$(FLOW_BUILD)/reports/clock_final_%.rpt: $(FLOW_BUILD)/clock_final.inputs
+	CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_CORNER=$* CLOCK_PARASITICS=rcx CLOCK_REPORT=$@.new \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/clock_report.tcl > $(FLOW_BUILD)/logs/clock_final_$*.log 2>&1; \
+	  status=$$?; mv $@.new $@; exit $$status
+
 clean:
-	rm -rf $(FLOW_BUILD)/*.inputs $(FLOW_BUILD)/abc.constr $(FLOW_BUILD)/[123]_* $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	rm -rf $(FLOW_BUILD)/*.inputs $(FLOW_BUILD)/abc.constr $(FLOW_BUILD)/[123456]_* $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs

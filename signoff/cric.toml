@@ -2,6 +2,10 @@ include = "signoff/cric.limits.toml"
 design = "design.json"
 patience = 4
 
+# Power runs: signoff run ... --only power -D load=idle (or two) gives the partial-load figures.
+[vars]
+load = "workload"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -46,7 +50,13 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
 [power]
-workload = "test=workload"
+workload = "test=$load"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments on different clock gate branches; transparent while their launching clock is low"
 
 # COVERAGE
 [[coverage.exclude]]

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build_dir/5_1_grt.odb
+read_kit 0
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# The router takes the whole machine's share that the flow is given; results repeat at a fixed thread count.
+set route_threads 10
+set_thread_count $route_threads
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+# ANTENNAS AFTER ROUTING
+# A round of diodes and a rerouting of the touched nets while the checker still finds a violation.
+set antenna_rounds 3
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $report_dir/route_antenna_$round.rpt]
+  puts "antenna round $round: $violations violating nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $report_dir/route_drc_$round.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
+
+write_db $build_dir/5_2_route.odb

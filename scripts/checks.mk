@@ -1,0 +1,39 @@
+# OWN CHECKS: POWER RATIO, BANK ENABLES, GATED FLIP-FLOPS, UTILISATION
+# Each target writes its report under $(CHECKS_BUILD) and fails on a failed check.
+# Kermesite-CRIC specification, Bank access order (B-6), Clock gating (G-3, G-5), Performance (P-3, P-4, P-8).
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CHECKS_BUILD ?= build/checks
+# Flat netlist and database judged: the synthesised netlist and the placed database until the final ones exist.
+GATED_NETLIST ?= build/flow/1_synth.v
+BANK_NETLIST ?=
+UTILISATION_ODB ?= build/flow/3_place.odb
+# One sign-off power run per bench run (signoff/cric.toml: [vars] load, and [power] workload = "test=$load").
+POWER_RUNS_DIR ?= build/signoff_power
+POWER_RUNS := workload idle two
+
+.PHONY: checks checks-test power-runs power-ratio bank-enable gated-flops utilisation
+
+checks: checks-test bank-enable gated-flops utilisation
+
+checks-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest scripts/tests -q -p no:cacheprovider
+
+power-runs:
+	for run in $(POWER_RUNS); do \
+	  $(SIGNOFF) run signoff/cric.toml --only power -D load=$$run --out $(POWER_RUNS_DIR)/$$run -j 4 || exit 1; \
+	done
+
+power-ratio:
+	$(PYTHON) scripts/power_ratio.py $(POWER_RUNS_DIR) --report $(CHECKS_BUILD)/power_ratio.rpt
+
+bank-enable:
+	$(PYTHON) scripts/bank_enable_check.py --runs $(POWER_RUNS) --out $(CHECKS_BUILD)/bank_enable \
+	  $(if $(BANK_NETLIST),--netlist $(BANK_NETLIST)) --report $(CHECKS_BUILD)/bank_enable.rpt
+
+gated-flops:
+	$(PYTHON) scripts/gated_flops.py $(GATED_NETLIST) --report $(CHECKS_BUILD)/gated_flops.rpt
+
+utilisation:
+	$(PYTHON) scripts/utilisation.py $(UTILISATION_ODB) --report $(CHECKS_BUILD)/utilisation.rpt

@@ -1,0 +1,114 @@
+"""Tests of scripts/power_ratio.py on small synthetic sign-off power runs."""
+import json
+import pathlib
+import subprocess
+import sys
+
+SCRIPT = pathlib.Path(__file__).resolve().parents[1] / "power_ratio.py"
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+
+
+def write_run(folder, run, cells_w, sram_w=1e-3, pad_w=2e-3, named=None, status="pass"):
+    """One run: a cell split over two instances, eight SRAMs, two pads and a bond pad."""
+    rows = [("u_core.a_reg", "sg13g2_dfrbpq_1", cells_w / 2), ("u_core.b", "sg13g2_nand2_1", cells_w / 2)]
+    rows += [(f"u_core.gen_station[{i}].u_bank.u_sram", SRAM, sram_w / 8) for i in range(8)]
+    rows += [("u_pad_clk", "sg13g2_IOPadIn", pad_w / 2), ("u_pad_vdd_n0", "sg13g2_IOPadVdd", pad_w / 2),
+             ("u_bond_clk", "bondpad_70x70", 0.0)]
+    lines = [HEADER] + [f"{name}\t{cell}\t0\t0\t{watts:.9g}\t{watts:.9g}" for name, cell, watts in rows]
+    (folder / run / "power").mkdir(parents=True)
+    (folder / run / "power" / "instances.tsv").write_text("\n".join(lines) + "\n")
+    total_mw = (cells_w + sram_w + pad_w) * 1e3
+    report = {"checks": {"power": {
+        "status": status,
+        "items": [{"name": "total", "status": status,
+                   "text": f"{total_mw:.4g} mW on the run test={named or run}, mode func, corner typ_1p20V_25C"}],
+        "figures": {"power_mw": total_mw, "macro_power_mw": sram_w * 1e3, "pad_power_mw": pad_w * 1e3}}}}
+    (folder / run / "report.json").write_text(json.dumps(report))
+
+
+def run_script(folder, *extra):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder), *extra], capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_passing_runs(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1.4e-3)
+    write_run(tmp_path, "two", 3.4e-3)
+    result = run_script(tmp_path, "--report", str(tmp_path / "out" / "power_ratio.rpt"))
+    assert result.returncode == 0
+    assert "POWER RATIO PASS" in result.stdout
+    table = (tmp_path / "out" / "power_ratio.rpt").read_text()
+    assert "idle" in table and "0.140" in table and "0.340" in table
+
+
+def test_sram_and_pads_left_out(tmp_path):
+    # Large SRAM and pad power must not count: standard cells alone are 10% and 30% of full load.
+    write_run(tmp_path, "workload", 10e-3, sram_w=1e-3, pad_w=1e-3)
+    write_run(tmp_path, "idle", 1e-3, sram_w=50e-3, pad_w=50e-3)
+    write_run(tmp_path, "two", 3e-3, sram_w=50e-3, pad_w=50e-3)
+    assert run_script(tmp_path).returncode == 0
+
+
+def test_idle_over_limit_fails(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1.6e-3)
+    write_run(tmp_path, "two", 3e-3)
+    result = run_script(tmp_path)
+    assert result.returncode != 0
+    assert "POWER RATIO FAIL" in result.stdout
+    assert any(line.startswith("idle") and line.endswith("FAIL") for line in result.stdout.splitlines())
+
+
+def test_two_over_limit_fails(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3)
+    write_run(tmp_path, "two", 3.6e-3)
+    assert run_script(tmp_path).returncode != 0
+
+
+def test_missing_run_fails(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3)
+    result = run_script(tmp_path)
+    assert result.returncode != 0
+    assert "missing" in result.stdout
+
+
+def test_unparsable_line_fails(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3)
+    write_run(tmp_path, "two", 3e-3)
+    table = tmp_path / "idle" / "power" / "instances.tsv"
+    table.write_text(table.read_text() + "u_core.c\tsg13g2_inv_1\t0\t0\tnan?\n")
+    assert run_script(tmp_path).returncode != 0
+
+
+def test_wrong_bench_run_fails(tmp_path):
+    # A power run made without -D load=two measures the workload again.
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3)
+    write_run(tmp_path, "two", 3e-3, named="workload")
+    result = run_script(tmp_path)
+    assert result.returncode != 0
+    assert "not test=two" in result.stdout
+
+
+def test_failed_power_check_fails(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3, status="fail")
+    write_run(tmp_path, "two", 3e-3)
+    assert run_script(tmp_path).returncode != 0
+
+
+def test_table_against_report_fails(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3)
+    write_run(tmp_path, "two", 3e-3)
+    report_path = tmp_path / "two" / "report.json"
+    report = json.loads(report_path.read_text())
+    report["checks"]["power"]["figures"]["power_mw"] *= 2
+    report_path.write_text(json.dumps(report))
+    assert run_script(tmp_path).returncode != 0
