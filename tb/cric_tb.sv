@@ -24,8 +24,11 @@ module cric_tb;
   localparam real HOST_OFFSET_NS = 17.1;    // no fixed phase against clk
   localparam real HOST_LAG_NS = 10.0;
   localparam real BURST_LAG_NS = 1.0;
-  localparam real ADC_LAG_NS = 5.0;
   localparam real TOLERANCE_NS = 0.005;
+  localparam int HALF_STEPS = 10;                 // burst half periods in a host_clk half period
+  localparam int STATED_PERIOD_PS = 8333;         // the clk period that design.json states
+  localparam real STATED_LOW_NS = 4.167;
+  localparam real STATED_HIGH_NS = 4.166;
 
   // Drop kind (byte 11 bits 7:5) and drop count (byte 14 bits 7:5) depend on the host_clk phase, so they may lag.
   localparam logic [119:0] DROP_FIELDS = {88'h0, 8'he0, 16'h0, 8'he0};
@@ -80,6 +83,7 @@ module cric_tb;
   real period_ns = 8.333;
 
   // RUN STATE
+  bit end_reached = 1'b0;
   int errors = 0;
   bit finished = 1'b0;
   int cnv_count = 0;
@@ -89,8 +93,10 @@ module cric_tb;
   int packets_sent = 0;
   int resets_applied = 0;
   int max_busy = 0;
-  real host_half_ns = HOST_HALF_NS;
+  bit burst_near = 1'b0;
+  bit burst_clock = 1'b0;
   real activity_ns = 0.0;
+  real clk_rise_ns = 0.0;
 
   // PROTOCOL CHECK STATE
   bit quiet = 1'b1;
@@ -108,6 +114,12 @@ module cric_tb;
   // ADC MODEL STATE
   logic [63:0] conversion = 64'h0;
   int bit_period = 99;
+
+  // MONITOR STATE (outputs at the last falling clk edge)
+  logic cnv_last = 1'b0;
+  logic sclk_last = 1'b0;
+  logic olink_clk_last = 1'b0;
+  bit rst_n_last = 1'b0;
 
   // RECEIVER STATE
   int byte_index = -1;
@@ -292,112 +304,159 @@ module cric_tb;
              4.0 * period_ns, 2.0 * period_ns);
     $display("cric_tb: checks outputs at 0 from reset until frame 0; watchdog at %0d clk cycles without a frame and at %0d frames",
              SILENCE_CYCLES, end_conversion + SPARE_FRAMES);
+    $display("cric_tb: samples the outputs at each falling clk edge and dates each change at the rising clk edge before it");
   endtask
 
-  // CLOCKS
-  task automatic drive_clock();
-    int period_ps;
-    real high_ns;
-    real low_ns;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    high_ns = (period_ps / 2) / 1000.0;
-    low_ns = (period_ps - period_ps / 2) / 1000.0;
-    forever begin
-      #(low_ns);
-      clk = 1'b1;
-      #(high_ns);
-      clk = 1'b0;
-    end
-  endtask
+  // DELAYS
+  // Every delay is a constant: Verilator schedules a bench that holds a delay taken from a variable more slowly.
+  // A span that only the run knows is made of constant binary steps.
 
-  // Half periods are timed in burst half-period steps, so a burst starts within one burst period.
-  task automatic drive_host_clock();
-    real elapsed_ns;
-    #(HOST_OFFSET_NS);
-    forever begin
-      host_clk = !host_clk;
-      elapsed_ns = 0.0;
-      while (elapsed_ns < host_half_ns - TOLERANCE_NS) begin
-        #(BURST_HALF_NS);
-        elapsed_ns += BURST_HALF_NS;
+  task automatic delay_ps(int span_ps);
+    for (int b = 20; b >= 0; b--) begin
+      if (span_ps[b]) begin
+        case (b)
+          20: #1048.576;
+          19: #524.288;
+          18: #262.144;
+          17: #131.072;
+          16: #65.536;
+          15: #32.768;
+          14: #16.384;
+          13: #8.192;
+          12: #4.096;
+          11: #2.048;
+          10: #1.024;
+          9: #0.512;
+          8: #0.256;
+          7: #0.128;
+          6: #0.064;
+          5: #0.032;
+          4: #0.016;
+          3: #0.008;
+          2: #0.004;
+          1: #0.002;
+          default: #0.001;
+        endcase
       end
     end
   endtask
 
+  // CLOCKS
+  // The stated period takes one constant delay a phase; any other period is built in steps.
+  task automatic drive_clock();
+    int period_ps;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (period_ps == STATED_PERIOD_PS) begin
+      forever begin
+        #(STATED_LOW_NS);
+        clk = 1'b1;
+        clk_rise_ns = $realtime;
+        #(STATED_HIGH_NS);
+        clk = 1'b0;
+      end
+    end else begin
+      forever begin
+        delay_ps(period_ps - period_ps / 2);
+        clk = 1'b1;
+        clk_rise_ns = $realtime;
+        delay_ps(period_ps / 2);
+        clk = 1'b0;
+      end
+    end
+  endtask
+
+  // While a burst packet is sent or is the next to be sent, half periods are timed in burst half-period steps,
+  // so a burst starts within one burst period. Otherwise a half period is one delay, and the edges fall at the same times.
+  task automatic drive_host_clock();
+    int steps;
+    #(HOST_OFFSET_NS);
+    forever begin
+      host_clk = !host_clk;
+      if (burst_near) begin
+        steps = 0;
+        do begin
+          #(BURST_HALF_NS);
+          steps++;
+        end while (!burst_clock && steps < HALF_STEPS);
+      end else begin
+        #(HOST_HALF_NS);
+      end
+    end
+  endtask
+
+  // Conversions started so far: those the monitor has counted, and one more if adc_cnv has risen since its last sample.
+  // Drivers wait on adc_cnv itself, so that a conversion is seen at the clk edge that starts it.
+  function automatic int conversions_started();
+    return cnv_count + int'(adc_cnv && !cnv_last);
+  endfunction
+
+  task automatic await_conversion(int conversion_index);
+    while (conversions_started() <= conversion_index) begin
+      @(posedge adc_cnv);
+    end
+  endtask
+
   // RESET AND CONTROL EVENTS
+  // rst_n falls three quarters of a clk period after a rising clk edge, after the falling edge at which the monitor
+  // samples the outputs, so that every output change before the reset is judged.
   task automatic drive_events();
     #(RESET_NS);
     rst_n = 1'b1;
     for (int e = 0; e < event_count; e++) begin
-      int conversion_index;
-      real low_ns;
-      conversion_index = int'(event_lines[e][63:40]);
-      wait (cnv_count > conversion_index);
+      await_conversion(int'(event_lines[e][63:40]));
       if (event_lines[e][39:32] == 8'h01) begin
-        low_ns = real'(event_lines[e][31:0]);
         repeat (RESET_CYCLE) @(posedge clk);
-        #(period_ns / 4.0);
+        delay_ps($rtoi(period_ns * 750.0 + 0.5));
         rst_n = 1'b0;
         resets_applied++;
-        #(low_ns);
+        delay_ps(1000 * int'(event_lines[e][31:0]));
         rst_n = 1'b1;
       end else begin
-        wait (frames_received >= expected_count);
-        @(negedge clk);
-        finish_run(1'b1);
+        end_reached = 1'b1;
       end
     end
   endtask
 
   // HOST DRIVER
+  task automatic host_lag(bit burst);
+    if (burst) begin
+      #(BURST_LAG_NS);
+    end else begin
+      #(HOST_LAG_NS);
+    end
+  endtask
+
   task automatic send_packets();
     for (int p = 0; p < packet_count; p++) begin
       int conversion_index;
       int length;
       bit burst;
-      real lag_ns;
       logic [159:0] content;
       conversion_index = int'(packet_lines[p][199:176]);
       length = int'(packet_lines[p][175:168]);
       burst = packet_lines[p][160];
       content = packet_lines[p][159:0];
+      burst_near = burst || (p + 1 < packet_count && packet_lines[p + 1][160]);
       if (length == 0) begin
         continue;
       end
-      lag_ns = burst ? BURST_LAG_NS : HOST_LAG_NS;
-      wait (cnv_count > conversion_index);
-      if (burst) begin
-        host_half_ns = BURST_HALF_NS;
-      end
+      await_conversion(conversion_index);
+      burst_clock = burst;
       @(posedge host_clk);
       for (int index = 0; index < length; index++) begin
-        #(lag_ns);
+        host_lag(burst);
         host_frm = 1'b1;
         host_dat = index < 20 ? content[159 - 8 * index -: 8] : 8'h00;
         @(posedge host_clk);
       end
-      #(lag_ns);
+      host_lag(burst);
       host_frm = 1'b0;
       host_dat = 8'h00;
       @(posedge host_clk);
-      host_half_ns = HOST_HALF_NS;
+      burst_clock = 1'b0;
       packets_sent++;
     end
-  endtask
-
-  // WATCHDOGS
-  task automatic watch_silence();
-    forever begin
-      #(100.0 * period_ns);
-      if (rst_n && $realtime - activity_ns > SILENCE_CYCLES * period_ns) begin
-        abort($sformatf("no output frame for %0d clk cycles after %0d frames", SILENCE_CYCLES, frames_received));
-      end
-    end
-  endtask
-
-  task automatic watch_run_time();
-    #((end_conversion + SPARE_FRAMES) * FRAME_CYCLES * period_ns);
-    abort($sformatf("the run exceeds %0d frames of simulated time", end_conversion + SPARE_FRAMES));
+    burst_near = 1'b0;
   endtask
 
   // START
@@ -418,109 +477,7 @@ module cric_tb;
         drive_host_clock();
         drive_events();
         send_packets();
-        watch_silence();
-        watch_run_time();
       join_none
-    end
-  end
-
-  // RESET
-  always @(negedge rst_n) begin
-    quiet = 1'b1;
-    cnv_since_reset = 0;
-    frames_since_reset = 0;
-    byte_index = -1;
-    frame_follows = 1'b0;
-    sclk_timed = 1'b0;
-    cnv_timed = 1'b0;
-    olink_timed = 1'b0;
-  end
-
-  always @(posedge rst_n) begin
-    activity_ns = $realtime;
-  end
-
-  // Outputs start at an unknown value in gate-level runs, so the first clk cycles are not judged.
-  always @(negedge clk) begin
-    if (quiet && $realtime > QUIET_START_CYCLES * period_ns) begin
-      quiet_checks++;
-      if ({adc_sclk, adc_cnv, olink_clk, olink_frm, olink_dat, scan_out} !== 16'h0) begin
-        fail($sformatf("outputs not 0 between reset and frame 0: adc_sclk %b adc_cnv %b olink_clk %b olink_frm %b olink_dat %h scan_out %h",
-                       adc_sclk, adc_cnv, olink_clk, olink_frm, olink_dat, scan_out));
-      end
-    end
-  end
-
-  // ADC MODEL
-  always @(posedge adc_cnv) begin
-    if (rst_n) begin
-      if (cnv_timed && !near($realtime - cnv_rise_ns, FRAME_CYCLES * period_ns)) begin
-        fail($sformatf("adc_cnv rose %0.3f ns after its last rise, not %0.3f ns", $realtime - cnv_rise_ns, FRAME_CYCLES * period_ns));
-      end
-      cnv_checks++;
-    end
-    cnv_timed = rst_n;
-    cnv_rise_ns = $realtime;
-    quiet = quiet && !rst_n;
-    bit_period = 0;
-    if (cnv_count < adc_count) begin
-      conversion = adc_lines[cnv_count][63:0];
-    end else begin
-      conversion = 64'h0;
-      if (cnv_count <= end_conversion) begin
-        fail($sformatf("adc.hex holds no line for conversion %0d", cnv_count));
-      end
-    end
-    cnv_count++;
-    cnv_since_reset++;
-  end
-
-  always @(negedge adc_cnv) begin
-    if (rst_n && cnv_timed && !near($realtime - cnv_rise_ns, 6.0 * period_ns)) begin
-      fail($sformatf("adc_cnv high for %0.3f ns, not %0.3f ns", $realtime - cnv_rise_ns, 6.0 * period_ns));
-    end
-  end
-
-  // Bit period 0 starts with adc_cnv, whose handler may run before or after this one.
-  always @(posedge adc_sclk) begin
-    logic [3:0] bits;
-    if (rst_n) begin
-      if (sclk_timed && !near($realtime - sclk_rise_ns, 3.0 * period_ns)) begin
-        fail($sformatf("adc_sclk rose %0.3f ns after its last rise, not %0.3f ns", $realtime - sclk_rise_ns, 3.0 * period_ns));
-      end
-      sclk_checks++;
-    end
-    sclk_timed = rst_n;
-    sclk_rise_ns = $realtime;
-    if ($realtime != cnv_rise_ns) begin
-      bit_period++;
-    end
-    bits = 4'h0;
-    if (bit_period >= 3 && bit_period <= 18) begin
-      for (int c = 0; c < 4; c++) begin
-        bits[c] = conversion[16 * c + 18 - bit_period];
-      end
-    end
-    #(ADC_LAG_NS);
-    adc_sdo = bits;
-  end
-
-  always @(negedge adc_sclk) begin
-    if (rst_n && sclk_timed && !near($realtime - sclk_rise_ns, 2.0 * period_ns)) begin
-      fail($sformatf("adc_sclk high for %0.3f ns, not %0.3f ns", $realtime - sclk_rise_ns, 2.0 * period_ns));
-    end
-  end
-
-  // FRAME ALIGNMENT
-  always @(posedge adc_cnv) begin
-    real rise_ns;
-    rise_ns = $realtime;
-    #1.0;
-    if (rst_n && !near(sclk_rise_ns, rise_ns)) begin
-      fail("adc_cnv rose without adc_sclk");
-    end
-    if (rst_n && !near(olink_rise_ns, rise_ns)) begin
-      fail("adc_cnv rose without olink_clk");
     end
   end
 
@@ -566,26 +523,96 @@ module cric_tb;
     end
   endtask
 
-  always @(posedge olink_clk) begin
+  task automatic reset_state();
+    quiet = 1'b1;
+    cnv_since_reset = 0;
+    frames_since_reset = 0;
+    byte_index = -1;
+    frame_follows = 1'b0;
+    sclk_timed = 1'b0;
+    cnv_timed = 1'b0;
+    olink_timed = 1'b0;
+  endtask
+
+  // ADC MODEL
+  task automatic adc_cnv_rose(real edge_ns);
     if (rst_n) begin
-      if (olink_timed && !near($realtime - olink_rise_ns, 4.0 * period_ns)) begin
-        fail($sformatf("olink_clk rose %0.3f ns after its last rise, not %0.3f ns", $realtime - olink_rise_ns, 4.0 * period_ns));
+      if (cnv_timed && !near(edge_ns - cnv_rise_ns, FRAME_CYCLES * period_ns)) begin
+        fail($sformatf("adc_cnv rose %0.3f ns after its last rise, not %0.3f ns", edge_ns - cnv_rise_ns, FRAME_CYCLES * period_ns));
+      end
+      cnv_checks++;
+    end
+    cnv_timed = rst_n;
+    cnv_rise_ns = edge_ns;
+    quiet = quiet && !rst_n;
+    bit_period = 0;
+    if (cnv_count < adc_count) begin
+      conversion = adc_lines[cnv_count][63:0];
+    end else begin
+      conversion = 64'h0;
+      if (cnv_count <= end_conversion) begin
+        fail($sformatf("adc.hex holds no line for conversion %0d", cnv_count));
+      end
+    end
+    cnv_count++;
+    cnv_since_reset++;
+  endtask
+
+  task automatic adc_cnv_fell(real edge_ns);
+    if (rst_n && cnv_timed && !near(edge_ns - cnv_rise_ns, 6.0 * period_ns)) begin
+      fail($sformatf("adc_cnv high for %0.3f ns, not %0.3f ns", edge_ns - cnv_rise_ns, 6.0 * period_ns));
+    end
+  endtask
+
+  // adc_sdo changes at the falling clk edge, half a clk period after adc_sclk rises (A-3 allows 11 ns).
+  task automatic adc_sclk_rose(real edge_ns);
+    logic [3:0] bits;
+    if (rst_n) begin
+      if (sclk_timed && !near(edge_ns - sclk_rise_ns, 3.0 * period_ns)) begin
+        fail($sformatf("adc_sclk rose %0.3f ns after its last rise, not %0.3f ns", edge_ns - sclk_rise_ns, 3.0 * period_ns));
+      end
+      sclk_checks++;
+    end
+    sclk_timed = rst_n;
+    sclk_rise_ns = edge_ns;
+    if (edge_ns != cnv_rise_ns) begin
+      bit_period++;
+    end
+    bits = 4'h0;
+    if (bit_period >= 3 && bit_period <= 18) begin
+      for (int c = 0; c < 4; c++) begin
+        bits[c] = conversion[16 * c + 18 - bit_period];
+      end
+    end
+    adc_sdo = bits;
+  endtask
+
+  task automatic adc_sclk_fell(real edge_ns);
+    if (rst_n && sclk_timed && !near(edge_ns - sclk_rise_ns, 2.0 * period_ns)) begin
+      fail($sformatf("adc_sclk high for %0.3f ns, not %0.3f ns", edge_ns - sclk_rise_ns, 2.0 * period_ns));
+    end
+  endtask
+
+  task automatic olink_clk_rose(real edge_ns);
+    if (rst_n) begin
+      if (olink_timed && !near(edge_ns - olink_rise_ns, 4.0 * period_ns)) begin
+        fail($sformatf("olink_clk rose %0.3f ns after its last rise, not %0.3f ns", edge_ns - olink_rise_ns, 4.0 * period_ns));
       end
       olink_checks++;
       if (olink_frm === 1'b1) begin
         if (byte_index >= 0) begin
           fail($sformatf("olink_frm high on byte %0d of frame %0d", byte_index + 1, frames_received));
         end
-        if (!near($realtime - cnv_rise_ns, 4.0 * period_ns)) begin
-          fail($sformatf("frame %0d starts %0.3f ns after adc_cnv rose, not %0.3f ns", frames_received, $realtime - cnv_rise_ns, 4.0 * period_ns));
+        if (!near(edge_ns - cnv_rise_ns, 4.0 * period_ns)) begin
+          fail($sformatf("frame %0d starts %0.3f ns after adc_cnv rose, not %0.3f ns", frames_received, edge_ns - cnv_rise_ns, 4.0 * period_ns));
         end
         if (frames_since_reset == 0 && cnv_since_reset != FIRST_FRAME_CONVERSIONS) begin
           fail($sformatf("first frame after reset starts in frame %0d, not frame %0d", cnv_since_reset - 1, FIRST_FRAME_CONVERSIONS - 1));
         end
-        if (frame_follows && !near($realtime - frame_start_ns, FRAME_CYCLES * period_ns)) begin
-          fail($sformatf("frame %0d starts %0.3f ns after the last, not %0.3f ns", frames_received, $realtime - frame_start_ns, FRAME_CYCLES * period_ns));
+        if (frame_follows && !near(edge_ns - frame_start_ns, FRAME_CYCLES * period_ns)) begin
+          fail($sformatf("frame %0d starts %0.3f ns after the last, not %0.3f ns", frames_received, edge_ns - frame_start_ns, FRAME_CYCLES * period_ns));
         end
-        frame_start_ns = $realtime;
+        frame_start_ns = edge_ns;
         frame_follows = 1'b0;
         byte_index = 0;
         frame_word = {112'h0, olink_dat};
@@ -610,21 +637,87 @@ module cric_tb;
       end
     end
     olink_timed = rst_n;
-    olink_rise_ns = $realtime;
-  end
+    olink_rise_ns = edge_ns;
+  endtask
 
-  always @(negedge olink_clk) begin
-    if (rst_n && olink_timed && !near($realtime - olink_rise_ns, 2.0 * period_ns)) begin
-      fail($sformatf("olink_clk high for %0.3f ns, not %0.3f ns", $realtime - olink_rise_ns, 2.0 * period_ns));
+  task automatic olink_clk_fell(real edge_ns);
+    if (rst_n && olink_timed && !near(edge_ns - olink_rise_ns, 2.0 * period_ns)) begin
+      fail($sformatf("olink_clk high for %0.3f ns, not %0.3f ns", edge_ns - olink_rise_ns, 2.0 * period_ns));
     end
-  end
+  endtask
 
   // LAUNCH PHASE
-  always @(olink_dat or olink_frm) begin
-    if (rst_n && olink_timed && {olink_frm, olink_dat} !== olink_last && !near($realtime - olink_rise_ns, period_ns)) begin
-      fail($sformatf("olink_dat or olink_frm changed %0.3f ns after olink_clk rose, not %0.3f ns", $realtime - olink_rise_ns, period_ns));
+  // Judged before this sample's olink_clk rise is taken, against the rise before it.
+  task automatic olink_data_changed(real edge_ns);
+    if (rst_n && olink_timed && !near(edge_ns - olink_rise_ns, period_ns)) begin
+      fail($sformatf("olink_dat or olink_frm changed %0.3f ns after olink_clk rose, not %0.3f ns", edge_ns - olink_rise_ns, period_ns));
     end
-    olink_last = {olink_frm, olink_dat};
+  endtask
+
+  // OUTPUT MONITOR
+  // Every output comes from a flip-flop on the rising clk edge (A-1, A-2, O-1, O-2) or falls with rst_n.
+  // The bench samples the outputs and rst_n at each falling clk edge and dates every change at the rising edge before it.
+  // Within one sample, adc_cnv is handled first, so that bit period 0 starts with it.
+  // One process on the bench's own clock costs the simulator less than a process for each output edge.
+  always @(negedge clk) begin
+    real edge_ns;
+    bit cnv_rose;
+    edge_ns = clk_rise_ns;
+    if (!rst_n) begin
+      reset_state();
+    end else if (!rst_n_last) begin
+      activity_ns = $realtime;
+    end
+    rst_n_last = rst_n;
+    cnv_rose = adc_cnv && !cnv_last;
+    if (cnv_rose) begin
+      adc_cnv_rose(edge_ns);
+    end else if (!adc_cnv && cnv_last) begin
+      adc_cnv_fell(edge_ns);
+    end
+    cnv_last = adc_cnv;
+    if (adc_sclk && !sclk_last) begin
+      adc_sclk_rose(edge_ns);
+    end else if (!adc_sclk && sclk_last) begin
+      adc_sclk_fell(edge_ns);
+    end
+    sclk_last = adc_sclk;
+    if ({olink_frm, olink_dat} !== olink_last) begin
+      olink_data_changed(edge_ns);
+      olink_last = {olink_frm, olink_dat};
+    end
+    if (olink_clk && !olink_clk_last) begin
+      olink_clk_rose(edge_ns);
+    end else if (!olink_clk && olink_clk_last) begin
+      olink_clk_fell(edge_ns);
+    end
+    olink_clk_last = olink_clk;
+    // FRAME ALIGNMENT
+    if (cnv_rose && rst_n && !near(sclk_rise_ns, edge_ns)) begin
+      fail("adc_cnv rose without adc_sclk");
+    end
+    if (cnv_rose && rst_n && !near(olink_rise_ns, edge_ns)) begin
+      fail("adc_cnv rose without olink_clk");
+    end
+    // END
+    if (end_reached && frames_received >= expected_count) begin
+      finish_run(1'b1);
+    end
+    // WATCHDOGS
+    if (rst_n && $realtime - activity_ns > SILENCE_CYCLES * period_ns) begin
+      abort($sformatf("no output frame for %0d clk cycles after %0d frames", SILENCE_CYCLES, frames_received));
+    end
+    if ($realtime > (end_conversion + SPARE_FRAMES) * FRAME_CYCLES * period_ns) begin
+      abort($sformatf("the run exceeds %0d frames of simulated time", end_conversion + SPARE_FRAMES));
+    end
+    // Outputs start at an unknown value in gate-level runs, so the first clk cycles are not judged.
+    if (quiet && $realtime > QUIET_START_CYCLES * period_ns) begin
+      quiet_checks++;
+      if ({adc_sclk, adc_cnv, olink_clk, olink_frm, olink_dat, scan_out} !== 16'h0) begin
+        fail($sformatf("outputs not 0 between reset and frame 0: adc_sclk %b adc_cnv %b olink_clk %b olink_frm %b olink_dat %h scan_out %h",
+                       adc_sclk, adc_cnv, olink_clk, olink_frm, olink_dat, scan_out));
+      end
+    end
   end
 
 endmodule
