@@ -27,3 +27,18 @@ function:
 
 early: global_place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_global_place.odb
+
+# FULL SIGN-OFF
+# Every stage from the RTL to the sealed, filled GDS, the project's own checks on the final layout,
+# and the sign-off command. Takes hours; not part of CI.
+.PHONY: signoff own-checks
+own-checks: final
+	$(MAKE) clock_final
+	$(MAKE) flush NETLIST=build/flow/6_final.v CHAINS=build/flow/reports/scan_chains.txt
+	$(MAKE) gated-flops GATED_NETLIST=build/flow/6_final.v
+	$(MAKE) utilisation UTILISATION_ODB=build/flow/6_final.odb
+	$(MAKE) bank-enable
+	$(MAKE) power-runs power-ratio
+
+signoff: gds own-checks
+	$(SIGNOFF) run $(CONFIG) -j 8

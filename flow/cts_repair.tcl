@@ -18,10 +18,12 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes $setup_corner -digits 3 > $report_dir/cts_setup_before_repair.rpt
 
 # TIMING REPAIR
+# No buffer removal: its slew estimate walks the names of every pin on the scan-enable and reset trees
+# and made no progress in 20 minutes on this design.
 set setup_margin 0.0
 set hold_margin 0.05                            ;# ns, the specification's hold uncertainty again as margin
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

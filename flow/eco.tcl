@@ -9,6 +9,12 @@ set_flow_rc
 set_flow_dont_use
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+# With three corners in one session a forwarded clock's latency mixes them (adc_sclk read 10.4 ns at
+# the fast corner), so repair would chase hold misses that do not exist. The forwarded-clock ports get
+# fixed delay at global route and are judged by sign-off one corner at a time.
+set forwarded_outputs [get_ports {adc_cnv olink_frm olink_dat*}]
+set_false_path -hold -to $forwarded_outputs
+set_false_path -hold -from [get_ports adc_sdo*]
 set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
 set route_threads 10
@@ -46,7 +52,7 @@ proc eco_round {round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   foreach inst $locked {
     set name [$inst getName]
@@ -77,13 +83,13 @@ proc eco_round {round} {
   global_route -end_incremental
   repair_antennas -iterations 5 -ratio_margin 30
   set_thread_count $route_threads
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 }
 
 # ROUNDS
-set eco_rounds 2
+set eco_rounds 1
 set lines [list [format "%-8s %12s %12s %12s" round setup_ns hold_fast_ns hold_slow_ns]]
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract_routed

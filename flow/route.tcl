@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set route_threads 10
 set_thread_count $route_threads
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS AFTER ROUTING
 # A round of diodes and a rerouting of the touched nets while the checker still finds a violation.
@@ -21,7 +21,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     break
   }
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $report_dir/route_drc_$round.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 1
 }
 
 write_db $build_dir/5_2_route.odb

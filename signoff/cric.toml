@@ -5,10 +5,11 @@ patience = 4
 # Power runs: signoff run ... --only power -D load=idle (or two) gives the partial-load figures.
 [vars]
 load = "workload"
+database = "6_final"           # -D database=5_2_route judges an earlier stage
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$database.odb"
 gds = "build/flow/6_final.gds"
 
 # PAD LIBERTY BY CORNER
