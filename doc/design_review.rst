@@ -39,7 +39,7 @@ Status names the run that shows the row, at the commit that the README gives; "o
      - high
      - Empty flag: reads count as zero until the first complete window ends, and no re-alignment runs while it is set (T-7, C-12).
      - bench ``first_window``; gate-level runs from all-ones and random starts
-     - bench ``first_window`` matches the model on RTL; gate-level runs not made yet
+     - bench ``first_window`` matches the model on RTL and on the synthesised netlist from three random starts and all ones (signoff gatesim); the final netlist not run yet
    * - DR-5
      - UNASSIGN during a queued or running re-alignment enables an unassigned bank.
      - high
@@ -55,9 +55,9 @@ Status names the run that shows the row, at the commit that the README gives; "o
    * - DR-7
      - Clock insertion to the far banks is about 4.2 ns against 3.5 ns.
      - high
-     - Trunk and ring spines, at most two gate cells on any clock path, bank gates beside A_CLK.
-     - insertion and skew report after the clock tree
-     - open: no clock tree yet
+     - Trunk and ring spines of sg13g2_buf_16 at 700 um, a buffer after every gate, delay cells at branch drivers and leaves; at most two gate cells on any clock path; bank gates beside A_CLK.
+     - the project's insertion and skew report after the clock tree and on the final layout
+     - after the tree (placement parasitics): 3.453/0.513 ns slow, 2.400/0.377 ns typical, 1.781/0.326 ns fast; final layout: see the README
    * - DR-8
      - North and south SRAM rows get no supply connection from vertical TopMetal1.
      - high

@@ -17,7 +17,7 @@ set_false_path -hold -to $forwarded_outputs
 set_false_path -hold -from [get_ports adc_sdo*]
 set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
-set route_threads 10
+set route_threads 13
 
 # EXTRACTED TIMING
 proc extract_routed {} {
@@ -89,7 +89,8 @@ proc eco_round {round} {
 }
 
 # ROUNDS
-set eco_rounds 1
+# Rounds of repair and rerouting; ECO_ROUNDS=0 extracts and reports only.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set lines [list [format "%-8s %12s %12s %12s" round setup_ns hold_fast_ns hold_slow_ns]]
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract_routed

@@ -6,21 +6,27 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # The router takes the whole machine's share that the flow is given; results repeat at a fixed thread count.
-set route_threads 10
+set route_threads 13
 set_thread_count $route_threads
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+write_db $build_dir/5_2_route_first.odb
 
 # ANTENNAS AFTER ROUTING
 # A round of diodes and a rerouting of the touched nets while the checker still finds a violation.
+# The fill cells come out for the diodes and go back after them.
 set antenna_rounds 3
+set antenna_ratio_margin 30                     ;# %
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $report_dir/route_antenna_$round.rpt]
   puts "antenna round $round: $violations violating nets"
   if {$violations == 0} {
     break
   }
-  repair_antennas -iterations 5 -ratio_margin 30
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 1
 }
 

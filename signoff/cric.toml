@@ -84,3 +84,48 @@ input_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 10.0]
+
+# FAULTS FOR THE PROJECT'S OWN CHECKS
+# Each damages a built file in a copy of the project; the check that passes on the clean copy must fail.
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/flush/break_chain.py --netlist build/flow/6_final.v --chains build/flow/reports/scan_chains.txt --output build/flow/6_final_broken.v --chain 2 --mode swap && mv build/flow/6_final_broken.v build/flow/6_final.v"
+command = "make flush NETLIST=build/flow/6_final.v CHAINS=build/flow/reports/scan_chains.txt"
+says = "FLUSH FAIL"
+needs = ["build/flow/6_final.v", "build/flow/reports/scan_chains.txt"]
+
+[[fault]]
+name = "clock_tree_missing"
+build = "cp build/flow/4_1_scan.odb build/flow/6_final.odb"
+command = "CLOCK_DB=build/flow/6_final.odb CLOCK_CORNER=typ_1p20V_25C CLOCK_PARASITICS=placement CLOCK_REPORT=build/flow/reports/clock_fault.rpt FLOW_DIR=flow FLOW_BUILD=build/flow openroad -no_init -exit flow/clock_report.tcl"
+says = "CLOCK FAIL"
+needs = ["build/flow/6_final.odb", "build/flow/4_1_scan.odb"]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_dec.fifo_rptr_gray[*]_reg", "u_core.u_host_rx.fifo_wptr_gray[*]_reg"]
+reason = "host FIFO pointers in Gray code, each through a two-flop synchroniser into the other domain (Kermesite-CRIC specification, Host link)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_rx.gen_entry[*].entry[*]_reg"]
+to = ["u_core.u_host_dec.data[*]_reg", "u_core.u_host_dec.entry_last_reg", "u_core.u_host_dec.entry_lost_reg"]
+reason = "FIFO words are read only after the synchronised write pointer has passed them, and stay unchanged until the synchronised read pointer frees them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through one two-flop reset synchroniser per domain (Kermesite-CRIC specification, Reset)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.u_core_reset_sync.stage2_reg"]
+reason = "the core's synchronised reset reaches the host domain only through the core-ready synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["host_dat", "host_frm", "adc_sdo", "rst_n"]
+modes = ["capture"]
+reason = "stuck-at capture: the tester holds the functional inputs and rst_n steady over the whole capture cycle and the reset synchronisers are bypassed (X-6)"
