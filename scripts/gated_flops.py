@@ -30,6 +30,10 @@ PAD_INPUT_PIN = "pad"
 # The host clock multiplexer (rtl/clk_rst.sv, X-6): both data inputs carry a clock.
 CLOCK_MUXES = {"u_core.u_clk_rst.u_host_clk_mux.u_cell": ("A0", "A1")}
 SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+LOCKUP_CELL = "sg13g2_dllrq_1"
+LOCKUP_NAMES = "scan_lockup_*"
+# Layout-only cells without a Liberty view; they carry no clock.
+PHYSICAL_CELLS = ("bondpad_70x70",)
 SRAM_CLOCK_PIN = "A_CLK"  # A_BIST_CLK is tied low (rtl/bank.sv)
 
 # KIT VIEWS (typical corner; only pin directions, functions and clock attributes are read)
@@ -247,6 +251,8 @@ class ClockGraph:
             if not any(bit != CONSTANT for bits in pins.values() for bit in bits):
                 continue
             cell = cells.get(cell_name)
+            if cell is None and cell_name in PHYSICAL_CELLS:
+                continue
             if cell is None:
                 raise CheckError(f"no Liberty view of {cell_name} (instance {name})")
             for pin, bits in pins.items():
@@ -392,6 +398,11 @@ def main():
         print(f"GATED FLOPS FAIL: no flip-flop in {arguments.netlist}")
         return 1
 
+    # Scan lockup latches are clocked by the launching flop's clock and hold no state of the design.
+    lockups = [name for name, cell_name in others if cell_name == LOCKUP_CELL and fnmatch.fnmatch(name, LOCKUP_NAMES)]
+    others = [(name, cell_name) for name, cell_name in others if name not in set(lockups)]
+    if lockups:
+        print(f"CHECK {len(lockups)} scan lockup latches ({LOCKUP_CELL}, {LOCKUP_NAMES}) are not counted")
     problems = [f"{name} ({cell_name}) is a sequential cell that this check does not count" for name, cell_name in others]
     flop_levels, flop_gated, flop_ports = level_table(graph, flops, problems)
     sram_levels, sram_gated, sram_ports = level_table(graph, srams, problems)
