@@ -129,3 +129,8 @@ scheme = "other"
 from = ["host_dat", "host_frm", "adc_sdo", "rst_n"]
 modes = ["capture"]
 reason = "stuck-at capture: the tester holds the functional inputs and rst_n steady over the whole capture cycle and the reset synchronisers are bypassed (X-6)"
+
+# OUTPUT PADS AT THE BOARD LOAD
+[[timing.macro_pin]]
+name = ["u_pad_adc_sclk/pad", "u_pad_adc_cnv/pad", "u_pad_olink_*/pad", "u_pad_scan_out*/pad"]
+reason = "the 10 pF board load (Kermesite-CRIC requirements, Pinout) exceeds the output pad's Liberty max_capacitance (2.1 pF slow) and max_transition (1.2 ns), though the pad's delay tables reach it; the pins are held to the tables' range"

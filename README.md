@@ -5,34 +5,44 @@ It sits between four serial ADCs and the timing processor that tracks weak stati
 For up to eight strong stations it keeps an adaptive replica of each station's pulse in its own 512x64 SRAM, aligns it to the station's group repetition interval and phase code, and subtracts it from every channel at 2 MS/s.
 The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
-![Placed layout](runs/layout_place.png)
+![Final layout](runs/layout_final.png)
 
 ## Status
 
-This is the trial netlist: specification, model, RTL and bench are complete, and the flow runs through placement.
-Placed setup slack meets the trial target; the cell count is three times the estimate.
+The chip runs from RTL through scan stitching, clock tree, routing and the final database to a sealed and filled GDS.
 The design is not signed off.
-Figures come from run `trial-3` in `runs/runs.csv` (the commit that adds it) unless a row names another run.
+Figures come from run `pass-1` in `runs/runs.csv` unless a row names another run; `runs/pass1.rst` records the run and its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | engine cycles per sample, all eight windows open | at most 60 | 57 | bench `workload` |
 | bench runs against the model | all pass | 12 of 12 | `signoff run --only bench` |
-| bench run time, all runs | under 40 s | 78 s, open | `signoff run --only bench` |
-| RTL lines and branches covered | at least 90% | PASS | `signoff run --only coverage` |
-| mutants caught (all, control) | 85%, 70% | 26 of 30, PASS | `signoff run --only mutants` |
-| synthesised logic cells | about 32,000 (est.) | 94,869 (8,876 flops), open | `make synth` |
-| core utilisation (cells and SRAMs over the core) | 52% at synthesis | 51.3% at synthesis, 57.1% placed | `make floorplan`, `make place` |
-| setup slack, func, slow_1p08V_125C, placed | within 5% of 8.333 ns (-0.42 ns) | -0.216 ns, TNS -5.44 ns | `make place` |
-| global-route overflow after placement | 0 | 0 | `make place` |
-| early constraint check, func, shift, capture | lock, sdc, constrained, exceptions pass | PASS (SIGNOFF PARTIAL) | `signoff run --early` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | not built | no clock tree yet |
-| idle and two-station power | 15%, 35% of full load | not measured | no routed layout yet |
-| static IR drop | 1.6% | not measured | no routed layout yet |
-| DRC, LVS, seal ring, fill | clean | not built | no GDS yet |
+| bench run time, all runs | under 40 s | 24.7 s | `signoff run --only bench` |
+| RTL lines and branches covered | at least 90% | 98.9%, 97.6% | `signoff run --only coverage` |
+| mutants caught (all, control) | 85%, 70% | 26 of 30, 19 of 20 | `signoff run --only mutants` |
+| gate-level runs, synthesised netlist, 3 random starts and all ones | all pass | PASS | `signoff run --only gatesim` (final netlist: see pass-1) |
+| synthesised logic cells | about 32,000 (est.); 96,000 (size check) | 94,869 (8,876 flops), open against the estimate | `make synth` |
+| scan chains | four, balanced | 2,216, 2,216, 2,216, 2,215 flops; 132 lockup latches | `make scan` |
+| chain flush, stitched netlist | passes | FLUSH PASS, fails on a broken chain | `make flush` |
+| flops behind a clock gate | at least 90%, at most two gates | 99.2%, two levels at most (synthesised netlist) | `make gated-flops` |
+| bank enables, runs workload, idle, two | none outside window or re-alignment | PASS (RTL and synthesised netlist) | `make bank-enable` |
+| clock insertion, skew, after the tree (placement parasitics) | 3.5 ns, 0.6 ns | slow 3.453/0.513, typical 2.400/0.377, fast 1.781/0.326 ns | `make clock_cts` |
+| setup and hold slack after global route, func | 0 | setup -0.100 ns (TNS -0.39 ns), hold +0.015 ns | `make global_route` |
+| global-route overflow | 0 | 0 | `make global_route` |
+| crossings, equivalence with the synthesised netlist | pass | PASS on the clock-tree database | `signoff run --only crossings,equiv -D database=4_cts` |
+| chain flush, final netlist | passes | FLUSH PASS on all four chains; fails on a broken chain | `make flush` |
+| gate-level runs, final netlist | all pass | PASS, 24 of 24 (synthesised and final, 3 random starts and all ones) | `signoff run --only gatesim` |
+| equivalence, RTL match, structure, crossings, size | pass | PASS | `signoff run --only equiv,rtl,structure,crossings,size` |
+| setup slack, func, slow_1p08V_125C, routed and extracted | 0 | -1.268 ns, 402 endpoints, TNS -103.1 ns; open | `signoff run --only slack` |
+| hold slack, func, fast_1p32V_m40C | 0 | -0.065 ns, 80 endpoints; open | `signoff run --only slack` |
+| hold slack, shift and capture, scan_in to the first flop | 0 | -2.62 ns slow, -1.32 ns fast (4 endpoints); open | `signoff run --only slack` |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | 27 clock buffers at fanout 32 (limit 8), bank bus outputs up to 382 fF (300); open | `signoff run --only electrical` |
+| clocks, sdc, constrained, exceptions, corners, parasitics | pass | PASS | `signoff run --only timing` |
+| placement, macros, grid, antenna | pass | PASS | `signoff run --only layout` |
+| power, full load (workload) | reported | 27.45 mW total: 12.16 mW standard cells, 0.07 mW SRAM, 15.23 mW pads | `signoff run --only power` |
+| static IR drop, workload | at most 1.6% | 0.126% (1.51 mV, VSS) | `signoff run --only ir`, map in `runs/ir_map.png` |
 
 Open items are listed in `signoff/pending` with their reasons.
-Gate-level simulation, scan stitching, the clock tree, routing, the GDS and the full sign-off run have not been made yet.
 
 ## Build and test
 
