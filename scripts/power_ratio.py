@@ -30,6 +30,7 @@ PAD_MASTER = re.compile(r"sg13g2_IOPad\w+|sg13g2_Corner|sg13g2_Filler\d+|bondpad
 # INPUT FORMAT (sign-off power check)
 TABLE_PATH = pathlib.Path("power") / "instances.tsv"
 REPORT_PATH = pathlib.Path("report.json")
+NEGATIVE_TOTAL_FLOOR_W = -1e-9  # 1 nW: below it a negative total is an error, not a Liberty artefact
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 RUN_OF_TOTAL = re.compile(r" on the run (\S+), ")
 # The instance table must add up to the reported figures within this share.
@@ -57,8 +58,9 @@ def read_instances(path):
             watts = [float(field) for field in fields[2:]]
         except ValueError:
             raise InputError(f"{path} line {number}: a power field is not a number") from None
-        if not all(math.isfinite(value) and value >= 0 for value in watts):
-            raise InputError(f"{path} line {number}: a power field is negative or not finite")
+        # Liberty's internal power can be slightly negative: antenna diodes total down to -1.7e-11 W.
+        if not all(math.isfinite(value) for value in watts) or watts[-1] < NEGATIVE_TOTAL_FLOOR_W:
+            raise InputError(f"{path} line {number}: a power field is not finite or the total is negative")
         rows.append((fields[0], fields[1], watts[-1]))
     if not rows:
         raise InputError(f"{path}: no instance")
@@ -83,7 +85,9 @@ def read_power_figures(path, run):
         raise InputError(f"{path}: the power check does not name its bench run")
     if named[1] != f"test={run}":
         raise InputError(f"{path}: power of the bench run {named[1]}, not test={run}")
-    figures = check.get("figures", {})
+    # A figure is a number or, as sign-off writes it, an object with its value.
+    figures = {name: figure.get("value") if isinstance(figure, dict) else figure
+               for name, figure in check.get("figures", {}).items()}
     for name in ("power_mw", "macro_power_mw", "pad_power_mw"):
         if not isinstance(figures.get(name), (int, float)):
             raise InputError(f"{path}: no figure {name}")

@@ -40,6 +40,9 @@ Figures come from run `pass-1` in `runs/runs.csv` unless a row names another run
 | clocks, sdc, constrained, exceptions, corners, parasitics | pass | PASS | `signoff run --only timing` |
 | placement, macros, grid, antenna | pass | PASS | `signoff run --only layout` |
 | power, full load (workload) | reported | 27.45 mW total: 12.16 mW standard cells, 0.07 mW SRAM, 15.23 mW pads | `signoff run --only power` |
+| clock insertion, skew, final layout (own report, OpenRCX nominal RC) | 3.5 ns, 0.6 ns | slow 2.512/0.614 (skew open), typical 1.601/0.386, fast 1.078/0.260 ns | `make clock_final` |
+| clock latency and skew, sign-off figures (max RC, early/late) | reported | latency 2.852 ns, skew 1.127 ns, clock slew 132 ps (limit 150) | `signoff run --only clocks` |
+| standard-cell power, idle and two against workload | 15%, 35% | 28.2% (3.43 of 12.16 mW), 55.2% (6.71 mW); open | `make power-runs power-ratio` |
 | static IR drop, workload | at most 1.6% | 0.126% (1.51 mV, VSS) | `signoff run --only ir`, map in `runs/ir_map.png` |
 
 Open items are listed in `signoff/pending` with their reasons.
