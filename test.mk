@@ -38,7 +38,7 @@ own-checks: final
 	$(MAKE) gated-flops GATED_NETLIST=build/flow/6_final.v
 	$(MAKE) utilisation UTILISATION_ODB=build/flow/6_final.odb
 	$(MAKE) bank-enable
-	$(MAKE) power-runs power-ratio
+	$(MAKE) power-runs power-ratio ir-map
 
 signoff: gds own-checks
 	$(SIGNOFF) run $(CONFIG) -j 8

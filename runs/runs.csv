@@ -3,3 +3,4 @@ trial-0,ecbead8,place,8,107222,90618,2147,56.5,-0.417,-28.05,not timed,0,not run
 trial-1,3136c46,place,8,107135,94869,2177,56.5,-0.481,-20.06,not timed,log not kept,not run,1476236,worst paths: engine estimate stage -0.481 ns; reset recovery at the bank pin registers -0.453 ns through ten buf_1 levels
 trial-2,3136c46+,repair,8,,94869,2177,,-12.685,,not timed,not run,not run,,place.tcl with buf_1 and buf_2 barred in repair_design: -12.7 ns before timing repair, stopped and reverted
 trial-3,b1a4a22,place,8,107114,94869,2177,57.1,-0.216,-5.44,not timed,0,not run,1503798,sg13g2_buf_1 barred for all placement repair; global placement of trial-1; worst: engine gain stage -0.216 ns, resampler accumulator -0.135 ns
+pass-1,f927f43,route,8,114377,94869,2177,60.9,-1.268,-103.1,-2.621,0,running at record time,1687122,signoff timing on 5_2_route (extracted max RC); 0 router violations after 9 iterations; antenna 83 to 0 nets in two rounds; ECO stage without rounds; GDS sealed and filled; drc lvs density still running when recorded

@@ -60,6 +60,7 @@ module sg13g2_IOPadVdd (); endmodule
 module sg13g2_IOPadVss (); endmodule
 module sg13g2_IOPadIOVdd (); endmodule
 module sg13g2_IOPadIOVss (); endmodule
+module bondpad_70x70 (inout wire pad); endmodule
 """
 # Kit SRAM model: functional view, no delays.
 MODEL_DEFINES = ("-DFUNCTIONAL", "-DUNIT_DELAY=")

@@ -13,7 +13,7 @@ UTILISATION_ODB ?= build/flow/3_place.odb
 POWER_RUNS_DIR ?= build/signoff_power
 POWER_RUNS := workload idle two
 
-.PHONY: checks checks-test power-runs power-ratio bank-enable gated-flops utilisation
+.PHONY: checks checks-test power-runs power-ratio bank-enable gated-flops utilisation ir-map
 
 checks: checks-test bank-enable gated-flops utilisation
 
@@ -37,3 +37,7 @@ gated-flops:
 
 utilisation:
 	$(PYTHON) scripts/utilisation.py $(UTILISATION_ODB) --report $(CHECKS_BUILD)/utilisation.rpt
+
+# IR map from the workload power run's per-pin voltages
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(POWER_RUNS_DIR)/workload/ir $(CHECKS_BUILD)/ir_map.png
