@@ -60,7 +60,14 @@ module sg13g2_IOPadVdd (); endmodule
 module sg13g2_IOPadVss (); endmodule
 module sg13g2_IOPadIOVdd (); endmodule
 module sg13g2_IOPadIOVss (); endmodule
-module bondpad_70x70 (inout wire pad); endmodule
+module bondpad_70x70 (input wire pad); endmodule
+module sg13g2_Corner (); endmodule
+module sg13g2_Filler200 (); endmodule
+module sg13g2_Filler400 (); endmodule
+module sg13g2_Filler1000 (); endmodule
+module sg13g2_Filler2000 (); endmodule
+module sg13g2_Filler4000 (); endmodule
+module sg13g2_Filler10000 (); endmodule
 """
 # Kit SRAM model: functional view, no delays.
 MODEL_DEFINES = ("-DFUNCTIONAL", "-DUNIT_DELAY=")
