@@ -86,12 +86,16 @@ proc eco_round {round} {
   detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  write_db $build_dir/5_3_eco.odb
 }
 
 # ROUNDS
 # Rounds of repair and rerouting; ECO_ROUNDS=0 extracts and reports only.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set lines [list [format "%-8s %12s %12s %12s" round setup_ns hold_fast_ns hold_slow_ns]]
+# The database is written before any extraction and after each reroute: extract_parasitics drops the
+# router's patches, and a database written after it breaks minimum-area rules (15,000 markers on Metal2).
+write_db $build_dir/5_3_eco.odb
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract_routed
   lassign [slack_figures] setup hold_fast hold_slow
@@ -102,7 +106,6 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   eco_round $round
 }
 check_placement -verbose
-write_db $build_dir/5_3_eco.odb
 
 report_checks -path_delay max -scenes $setup_corner -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -scenes fast_1p32V_m40C -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/eco_hold.rpt
