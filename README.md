@@ -25,8 +25,8 @@ Figures come from run `pass-1` in `runs/runs.csv` unless a row names another run
 | synthesised logic cells | about 32,000 (est.); 96,000 (size check) | 94,869 (8,876 flops), open against the estimate | `make synth` |
 | scan chains | four, balanced | 2,216, 2,216, 2,216, 2,215 flops; 132 lockup latches | `make scan` |
 | chain flush, stitched netlist | passes | FLUSH PASS, fails on a broken chain | `make flush` |
-| flops behind a clock gate | at least 90%, at most two gates | 99.2%, two levels at most (synthesised netlist) | `make gated-flops` |
-| bank enables, runs workload, idle, two | none outside window or re-alignment | PASS (RTL and synthesised netlist) | `make bank-enable` |
+| flops behind a clock gate | at least 90%, at most two gates | 99.2%, two levels at most (final netlist) | `make gated-flops` |
+| bank enables, runs workload, idle, two | none outside window or re-alignment | PASS on the RTL, the synthesised and the final netlist | `make bank-enable` |
 | clock insertion, skew, after the tree (placement parasitics) | 3.5 ns, 0.6 ns | slow 3.453/0.513, typical 2.400/0.377, fast 1.781/0.326 ns | `make clock_cts` |
 | setup and hold slack after global route, func | 0 | setup -0.100 ns (TNS -0.39 ns), hold +0.015 ns | `make global_route` |
 | global-route overflow | 0 | 0 | `make global_route` |
