@@ -45,7 +45,8 @@ Figures come from run `pass-1` in `runs/runs.csv` unless a row names another run
 | clock latency and skew, sign-off figures (max RC, early/late) | reported | latency 2.852 ns, skew 1.127 ns, clock slew 132 ps (limit 150) | `signoff run --only clocks` |
 | standard-cell power, idle and two against workload | 15%, 35% | 28.2% (3.43 of 12.16 mW), 55.2% (6.71 mW); open | `make power-runs power-ratio` |
 | routing, sign-off checker on the final layout | no marker, open or short | 18,652 minimum-area markers (ECO stage wrote its database after extraction; fixed, not rerun), 6 spacing markers, 38 pad nets at TopMetal2 bond pads; open | `signoff run --only routing` |
-| DRC and LVS, kit decks on the final GDS | clean | not finished when this was written (started 06:14) | `signoff run --only drc`, `--only lvs` |
+| LVS, kit deck on the final GDS | clean | PASS, 24 of 24 items | `signoff run --only lvs` |
+| DRC, kit deck on the final GDS | clean | not finished when this was written (started 06:14) | `signoff run --only drc` |
 | density, kit deck on the final GDS | pass | Metal2 31.8% (min 35%), fill-rule markers in Metal2 to Metal5; open | `make density` |
 | static IR drop, workload | at most 1.6% | 0.126% (1.51 mV, VSS) | `signoff run --only ir`, map in `runs/ir_map.png` |
 
