@@ -19,7 +19,7 @@ TOP_CELL = "cric_chip"
 THREADS = 4
 KIT_KLAYOUT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
 RUN_DRC = os.path.join(KIT_KLAYOUT, "tech", "drc", "run_drc.py")
-# Layers the deck's density summary reports, SG13G2 layout rules, sections 5.6 to 5.25 and 9.1
+# Layers the deck's density summary reports; limits from SG13G2 Layout Rules, sections 5.6 to 5.25 and 9.1
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "LBE"]
 SUMMARY = re.compile(r"(\w+)\s+Density % =\s*([\d.]+)%\s*\[(.*)\]")
 LIMIT = re.compile(r"(Min|Max) = ([\d.]+)%")

@@ -2,8 +2,9 @@
 
 Usage: $PYTHON_EXE flow/fill.py IN.gds OUT.gds REPORT
 
-Each fill pattern is one cell, placed on a regular grid by fill_region wherever it keeps its rule
-spacings to the chip's shapes. A tiling processor computes the free area tile by tile on four threads.
+A tiling processor computes each pattern's free area tile by tile on four threads: the area inside
+the seal ring less the chip's shapes and cell outlines, each grown by its rule spacing. fill_region
+places the pattern on a grid in it. The fill ends as plain shapes of the top cell.
 Exits 1 if the input has no seal ring, already has fill, or has FEOL shapes outside the cells.
 """
 import re
@@ -18,7 +19,7 @@ RING_CELL = "cric_chip_seal_ring"
 THREADS = 4
 TILE = 200.0              # Tile side, um, rounded down to a whole number of fill pitches
 
-# LAYERS, SG13G2 layout rules, section 2 (layer table)
+# LAYERS, SG13G2 Layout Rules, section 2 Layer Table
 EDGE_SEAL = (39, 0)
 FILLER_DATATYPE = 22
 NOFILL_DATATYPE = 23
@@ -27,10 +28,12 @@ NO_MET_FILLER = (160, 0)
 FEOL_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
 
 # KEEP-OUTS, um
+# SG13G2 Layout Rules, sections 5.6 Activ:filler, 5.9 GatPoly:filler, 5.18 Metal(n=1-5):filler,
+# 5.23 TopMetal1:filler, 5.26 TopMetal2:filler and 6.10 Sealring.
 SEAL_B = 4.9              # Seal.b: Activ space to the seal ring; taken for every fill layer
-FEOL_HALO = 1.5           # Around cell outlines: the largest of AFil.c 1.1, AFil.d 1.0, AFil.i 1.5, GFil.d 1.1, GFil.e 1.1
+FEOL_HALO = 1.5           # Around cell outlines: largest of AFil.c 1.1, AFil.d 1.0, AFil.i 1.5, GFil.d, GFil.e 1.1
 FEOL_TRANS = 1.1          # AFil.e 1.0, GFil.f 1.1
-METAL_SPACE = 1.0         # MFil.c asks 0.42; 1.0 keeps the fill's coupling to signal wires low
+METAL_SPACE = 0.42        # MFil.c
 METAL_TRANS = 1.0         # MFil.d
 TOP_METAL_SPACE = 3.0     # TM1Fil.c, TM2Fil.c
 TOP_METAL_TRANS = 4.9     # TM1Fil.d, TM2Fil.d
@@ -48,22 +51,23 @@ MACRO_NAMES = re.compile(r"^(sg13g2_(IOPad|Corner|Filler)|bondpad_|RM_IHPSG13_)"
 #   Pitch 5.0 leaves 0.8 between GatPoly fillers (GFil.c 0.8) and 1.2 between Activ fillers (AFil.b 0.42).
 #   Widths: AFil.a1 1.0 to AFil.a 5.0, GFil.b 0.7 to GFil.a 5.0. Activ fills 58% of the free area, GatPoly 71%.
 # Metal(n): 3.0 square at 4.0 pitch, 56% of the free area. MFil.a1 1.0 to MFil.a2 5.0, MFil.b 0.42.
-#   Metal1 adds 1.2 squares at 2.2 pitch: between the cells' supply rails a 3.0 square has no room.
+#   Then 1.0 squares at 1.42 pitch, 50%, the smallest the rules allow: between the cells' supply rails
+#   and between routed wires a 3.0 square has no room.
 # TopMetal(n): 6.0 square at 9.0 pitch, 44%. TM1Fil.a 5.0 to TM1Fil.a1 10.0, TM1Fil.b 3.0; TopMetal2 alike.
 FEOL = "FEOL"
 PATTERNS = [
-    ("Activ_GatPoly", FEOL, [([(5, 22, 0.0, 0.0, 4.2, 4.2), (1, 22, 0.2, 0.2, 3.8, 3.8)], 5.0)],
+    ("Activ_GatPoly", FEOL,
+     [([(5, FILLER_DATATYPE, 0.0, 0.0, 4.2, 4.2), (1, FILLER_DATATYPE, 0.2, 0.2, 3.8, 3.8)], 5.0)],
      [TRANS + (FEOL_TRANS,), (1, NOFILL_DATATYPE, 0.0), (5, NOFILL_DATATYPE, 0.0)]),
 ]
 for _name, _layer in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
-    _passes = [([(_layer, 22, 0.0, 0.0, 3.0, 3.0)], 4.0)]
-    if _name == "Metal1":
-        _passes.append(([(_layer, 22, 0.0, 0.0, 1.2, 1.2)], 2.2))
+    _passes = [([(_layer, FILLER_DATATYPE, 0.0, 0.0, 3.0, 3.0)], 4.0),
+               ([(_layer, FILLER_DATATYPE, 0.0, 0.0, 1.0, 1.0)], 1.42)]
     PATTERNS.append((_name, (_layer, 0), _passes,
                      [(_layer, 0, METAL_SPACE), TRANS + (METAL_TRANS,), (_layer, NOFILL_DATATYPE, 0.0),
                       NO_MET_FILLER + (0.0,)]))
 for _name, _layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    PATTERNS.append((_name, (_layer, 0), [([(_layer, 22, 0.0, 0.0, 6.0, 6.0)], 9.0)],
+    PATTERNS.append((_name, (_layer, 0), [([(_layer, FILLER_DATATYPE, 0.0, 0.0, 6.0, 6.0)], 9.0)],
                      [(_layer, 0, TOP_METAL_SPACE), TRANS + (TOP_METAL_TRANS,), (_layer, NOFILL_DATATYPE, 0.0),
                       NO_MET_FILLER + (0.0,)]))
 
@@ -85,7 +89,8 @@ class Collector(db.TileOutputReceiver):
         self.parts = []
 
     def put(self, ix, iy, tile, obj, dbu, clip):
-        self.parts.append((tile, obj.dup()))
+        # Copies: the processor reuses the objects it passes
+        self.parts.append((db.Box(tile), obj.dup()))
 
 
 def check_input(layout, top):
@@ -159,7 +164,6 @@ def free_area(layout, top, area, keepout, pattern, origin):
     processor.tile_origin(origin.x * layout.dbu, origin.y * layout.dbu)
     border = max([d for *_, d in keepout_layers] + [FEOL_HALO]) + 1.0
     processor.tile_border(border, border)
-    inputs = {"area": area, "outlines": keepout}
     processor.input("area", area)
     processor.input("outlines", keepout)
     terms = []
@@ -173,8 +177,8 @@ def free_area(layout, top, area, keepout, pattern, origin):
     script = "_output(free, (area & _tile) - outlines" + "".join(f" - {t}" for t in terms) + ")"
     processor.queue(script)
     processor.execute(f"fill {name}")
-    del inputs
-    return collector.parts
+    # Tiles come back in the order the threads finish them
+    return sorted(collector.parts, key=lambda part: (part[0].left, part[0].bottom))
 
 
 def place_fill(layout, fill_top, cells, passes, parts, origin):

@@ -52,7 +52,8 @@ $(GDS_MERGED): $(FLOW_BUILD)/gds_merge.inputs
 	mv $@.new $@
 
 $(GDS_SEALED): $(FLOW_BUILD)/seal_ring.inputs
-	$(call gds_stage,$(PYTHON_EXE) $(FLOW_DIR)/seal_ring.py $(GDS_MERGED) $@.new $(FLOW_BUILD)/reports/seal_ring.rpt,6_2_seal_ring)
+	$(call gds_stage,$(PYTHON_EXE) $(FLOW_DIR)/seal_ring.py $(GDS_MERGED) $@.new \
+	  $(FLOW_BUILD)/reports/seal_ring.rpt,6_2_seal_ring)
 	mv $@.new $@
 
 $(GDS_FINAL): $(FLOW_BUILD)/fill.inputs

@@ -38,7 +38,7 @@ GDS_FILES = [
 ]
 
 # LAYERS
-# Pin and text purposes, SG13G2 layout rules, section 2 (layer table): pin is datatype 2, text is 25.
+# Pin and text purposes, SG13G2 Layout Rules, section 2 Layer Table: pin is datatype 2, text is 25.
 # The platform's layer map writes DEF pins to drawing and pin purpose, their names to text purpose.
 PIN_DATATYPE = 2
 TEXT_DATATYPE = 25
@@ -210,7 +210,8 @@ def check_pins(layout, top, pin_names):
             box = db.Box(point, point).enlarged(1, 1)
             if pin_layer is None or not any(True for _ in top.shapes(pin_layer).each_overlapping(box)):
                 unshaped.append(name)
-    print(f"check: DEF pins with label and pin shape: {len(pin_names) - len(set(missing + unshaped))} of {len(pin_names)}")
+    good = len(pin_names) - len(set(missing + unshaped))
+    print(f"check: DEF pins with label and pin shape: {good} of {len(pin_names)}")
     if missing or unshaped:
         fail(f"pins without label: {missing}, labels without pin shape: {sorted(set(unshaped))}")
 

@@ -16,7 +16,7 @@ RING_CELL = "cric_chip_seal_ring"
 DIE_AREA = (189, 4)
 
 # SEAL RING GEOMETRY, um
-# SG13G2 layout rules, section 6.10 Sealring, and the kit's seal ring PCell parameters.
+# SG13G2 Layout Rules, section 6.10 Sealring, and the kit's seal ring PCell parameters.
 EDGE_BOX = 25.0           # EdgeSeal boundary to Passiv ring (PCell parameter edgeBox)
 PASSIV_WIDTH = 4.2        # Seal.e: min. Passiv ring width outside of sealring
 PASSIV_TO_RING = 3.0      # Seal_f of the kit's PCell technology parameters; Seal.f asks 1.0 at least
@@ -27,7 +27,7 @@ CORNER_STEPS = 4
 SEAL_D = 1.3              # Seal.d: min. EdgeSeal-Activ enclosure of the via rings
 SEAL_K = 21.0             # Seal.k: min. 45-degree corner length
 
-# LAYERS, SG13G2 layout rules, section 2 (layer table)
+# LAYERS, SG13G2 Layout Rules, section 2 Layer Table
 PASSIV = (9, 0)
 EDGE_SEAL = (39, 0)
 EDGE_SEAL_BOUNDARY = (39, 4)
@@ -113,8 +113,9 @@ def band_region(layout, top, layer, die):
     if index is None:
         return region
     b = round(BAND / layout.dbu)
-    for box in (db.Box(die.left, die.bottom, die.right, die.bottom + b), db.Box(die.left, die.top - b, die.right, die.top),
-                db.Box(die.left, die.bottom, die.left + b, die.top), db.Box(die.right - b, die.bottom, die.right, die.top)):
+    sides = (db.Box(die.left, die.bottom, die.right, die.bottom + b), db.Box(die.left, die.top - b, die.right, die.top),
+             db.Box(die.left, die.bottom, die.left + b, die.top), db.Box(die.right - b, die.bottom, die.right, die.top))
+    for box in sides:
         region.insert(top.begin_shapes_rec_overlapping(index, box))
     return region.merged()
 
