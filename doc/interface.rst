@@ -356,11 +356,12 @@ An ASSIGN applying at sample a has these effects.
 * The four gains of the station are g0 in the frame of a (E-11).
 * The empty flag is set. Every replica word the station reads counts as zero until its first complete window ends (T-7).
 * The pending TIMING of the station is deleted if S is earlier than a, and kept otherwise (C-4).
+* A kept TIMING loses its deferred mark (C-4). A kept TIMING that was deferred selects the first pulse of the new group, which is granted without the resampler (C-9).
 * A re-alignment that the station runs or has reserved stops before the frame of a. Its refresh writes that fall in the frame of a are cancelled (C-4).
 
 An UNASSIGN applying at sample a unassigns the station (C-3).
 An open window closes at a.
-The pending TIMING and any re-alignment are treated as for an ASSIGN (C-4).
+The pending TIMING is deleted or kept, and any re-alignment stops, as for an ASSIGN (C-4).
 An unassigned station opens no window, and its window mask bit stays 0.
 
 TIMING
@@ -370,7 +371,8 @@ A TIMING becomes the station's pending TIMING when it is stored (Decoder timing)
 A pending TIMING never applies to an unassigned station.
 Coarse delay and fraction switch together when the window of the selected pulse opens (C-6).
 The selected pulse is the first pulse j, not yet opened, whose new start n = base(j) + D' is not earlier than S and lies at least 513 samples after the station's last window start (C-7).
-After an ASSIGN with no window since, every n not earlier than G0 meets the 513-sample rule.
+After an ASSIGN, G0 - 513 counts as the last window start until the station opens a window (C-7).
+A window opened before the ASSIGN does not count, and every n not earlier than G0 meets the 513-sample rule.
 Pulses before the selected pulse open at their old start o = base(j) + D with the old timing.
 The decision for the selected pulse is made at sample min(n, o) (C-8).
 
@@ -445,7 +447,10 @@ Test mode
 ``test_mode`` and ``scan_en`` are held at 0 in functional mode.
 ``scan_en`` at 1 opens every clock gate and makes every scan flip-flop load from its chain (G-3).
 With ``test_mode`` at 1, ``rst_n`` resets every register directly and the host domain runs on ``clk`` (X-6).
+Only the two reset synchronisers are bypassed.
+The FIFO pointer synchronisers and the core-ready synchroniser stay in their paths and run on ``clk``.
 ``host_clk`` is then unused, and frame 0 starts at the first rising ``clk`` edge after ``rst_n`` rises.
+The host receiver arms at the third rising ``clk`` edge after ``rst_n`` rises, if ``host_frm`` is 0.
 There are four chains, from ``scan_in[c]`` to ``scan_out[c]``.
 Their order and length are fixed when the chains are stitched and are not part of this interface.
 The SRAM contents are not on any chain.
@@ -532,7 +537,7 @@ The decoder gives one verdict at a time, so two packets never meet in one cycle.
      - C-5
    * - IC-17
      - Bytes that find the host FIFO full
-     - The byte is lost, the rest of its packet is discarded and the packet is dropped as FIFO overflow (4). A byte of the next packet that arrives while the end mark of the overflowing packet still waits for room is also lost, and that packet is dropped as FIFO overflow as well.
+     - The byte is lost, the rest of its packet is discarded and the packet is dropped as FIFO overflow (4). A byte of the next packet that arrives while the end mark of the overflowing packet still waits for room is also lost, and that packet is dropped as FIFO overflow as well. If that packet ends while the mark still waits, the mark closes both packets and they count as one drop.
      - H-5, H-8
    * - IC-18
      - Engine reads, refresh writes and resampler accesses on one bank
@@ -567,31 +572,35 @@ A bench either keeps its stimulus clear of them or accepts every outcome listed.
      - Set when the chains are stitched
      - Shift patterns.
 
-Differences found
-=================
+Differences settled
+===================
+
+Each row was a difference between the specification and the RTL.
+The specification now states the RTL's behaviour, with its reason in the row named.
+The model follows it, and the bench run named compares the RTL with the model there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 58 30
 
-   * - Section, row
-     - Specification
-     - RTL
-   * - Commands, C-5
-     - A TIMING is stored when the decoder accepts it.
-     - A TIMING whose verdict falls in cycles 45 to 59 is stored in cycle 0 or 1 of the next frame. It misses the decision at the start of that frame.
-   * - Commands, C-4 and C-8
-     - An ASSIGN keeps a pending TIMING whose S is not earlier than G0, deferred mark included.
-     - The ASSIGN keeps the TIMING and clears its deferred mark. The TIMING loses its C-10 priority.
-   * - Commands, C-7
-     - The 513-sample gap counts from the station's last window start.
-     - After an ASSIGN the gap counts from G0 - 513. A window opened before the ASSIGN does not count.
-   * - Host link and packets, H-7
-     - The drop count and kind are the only output fields whose frame depends on the phase between ``host_clk`` and ``clk``.
-     - The verdict frame also decides the late check (H-12), the busy check (H-13) and the first decision that a TIMING joins, when the verdict falls next to a frame boundary. No margin in the specification rules this out.
-   * - Host link and packets, H-5
-     - The packet whose byte finds the FIFO full is dropped as FIFO overflow.
-     - The next packet is also dropped as FIFO overflow when its bytes arrive while the end mark of the first still waits for room.
-   * - Reset, X-6
-     - Test mode bypasses the synchronisers.
-     - Test mode bypasses the two reset synchronisers only. The FIFO pointer synchronisers and the core-ready synchroniser stay in the path and run on ``clk``.
+   * - Row
+     - Behaviour now specified
+     - Status
+   * - C-5
+     - A TIMING accepted in cycles 45 to 59 is stored in cycle 0 or 1 of the next frame and misses the decision at the start of that frame.
+     - Settled; bench ``one`` (missed decision), ``contention`` (4 ns burst joins at once)
+   * - C-4, C-8
+     - An ASSIGN that keeps a pending TIMING clears its deferred mark. No outcome at the ports changes.
+     - Settled; bench ``contention``
+   * - C-7
+     - After an ASSIGN, G0 - 513 counts as the last window start. A window opened before the ASSIGN does not count.
+     - Settled; bench ``contention``
+   * - H-7
+     - The phase between ``host_clk`` and ``clk`` also decides the late check, the busy check and the first decision that a TIMING joins, next to the boundaries named in H-7.
+     - Settled; no bench run: the bench keeps its packets clear of these boundaries (Orders left free)
+   * - H-5
+     - A packet whose bytes arrive while the end mark of an overflowing packet waits is also dropped as FIFO overflow.
+     - Settled; no bench run: the bench sends packets at frame starts only, and the mark waits for a few ``host_clk`` cycles
+   * - X-6
+     - Test mode bypasses the two reset synchronisers only. The FIFO pointer synchronisers and the core-ready synchroniser stay in their paths.
+     - Settled; no bench run: the bench runs in functional mode only

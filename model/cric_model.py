@@ -1,6 +1,7 @@
 import argparse
 import collections
 import dataclasses
+import math
 import pathlib
 import sys
 
@@ -21,6 +22,8 @@ COUNT_HALF = 1 << 23
 
 # FRAMES (Clocks, frames and sample counts; Output link O-4)
 FRAME_NS = 500
+FRAME_CYCLES = 60
+CLK_NS = FRAME_NS / FRAME_CYCLES
 FIRST_OUTPUT_FRAME = 2
 RESET_CYCLE_NS = 250
 
@@ -76,6 +79,13 @@ DROP_LATE = 3
 DROP_OVERFLOW = 4
 DROP_BUSY = 5
 DROP_FIELD_MODULO = 8
+
+# DECODER TIMING (H-7, C-5): the verdict falls in the third or fourth clk cycle after the cycle of the
+# host_clk edge that samples host_frm at 0 after the last byte; a TIMING accepted from cycle 45 on is
+# stored in cycle 0 or 1 of the next frame
+VERDICT_FIRST_CYCLE = 3
+VERDICT_LAST_CYCLE = 4
+TIMING_HOLD_CYCLE = 45
 
 # FIFO OVERFLOW AT 4 NS (H-5): 16 entries, one read a clk cycle after a two-flop synchroniser
 BURST_SAFE_LENGTH = 16
@@ -398,6 +408,36 @@ def decode_frame(packet):
     return packet.cnv + (packet.period_ns() * packet.length) // FRAME_NS
 
 
+def verdict_cycles(packet):
+    """H-7: earliest and latest verdict cycle, counted from cycle 0 of the packet's cnv frame.
+
+    The bench starts a packet at the first host_clk rise after adc_cnv rises, at most one 40 ns period later,
+    and samples host_frm at 0 length + 1 periods after that rise. A 4 ns burst can leave up to one FIFO entry
+    per byte ahead of the last one, and the decoder takes one entry a cycle.
+    """
+    end_ns = packet.period_ns() * (packet.length + 1)
+    backlog = packet.length if packet.burst else 0
+    earliest = math.floor(end_ns / CLK_NS) + VERDICT_FIRST_CYCLE
+    latest = math.ceil((end_ns + HOST_PERIOD_NS) / CLK_NS) + VERDICT_LAST_CYCLE + backlog
+    return earliest, latest
+
+
+def first_timed_frame(verdict_cycle):
+    """C-5: frames from the verdict's cnv frame to the first frame whose window starts see the TIMING."""
+    frame, cycle = divmod(verdict_cycle, FRAME_CYCLES)
+    return frame + (1 if cycle < TIMING_HOLD_CYCLE else 2)
+
+
+def timing_frame(packet):
+    """cnv index of the first frame whose window starts an accepted TIMING can change (C-5)."""
+    earliest, latest = verdict_cycles(packet)
+    first = first_timed_frame(earliest)
+    if first != first_timed_frame(latest):
+        raise ModelError(f"TIMING at cnv {packet.cnv}: its verdict may fall in cycles {earliest} to {latest}, "
+                         "on both sides of a storage boundary (C-5)")
+    return packet.cnv + first
+
+
 def end_time_ns(packet):
     """Latest time, from the packet's cnv edge, at which host_frm is low again."""
     return packet.period_ns() * (packet.length + 2)
@@ -475,7 +515,7 @@ class Station:
         self.window_open = False
         self.k = 0
         self.sign = 1
-        self.last_start = None
+        self.last_start = 0
         self.pending = None
         self.commitment = None
         self.replica = np.zeros((REPLICA_LENGTH, CHANNELS), dtype=np.int64)
@@ -501,8 +541,6 @@ class Station:
         start = self.new_start(timing)
         if not is_not_earlier(start, timing.sample):
             return False
-        if self.last_start is None:
-            return True
         return WINDOW_GAP <= count_distance(start, self.last_start) <= COUNT_HALF - 1
 
     def pulse_sign(self):
@@ -593,6 +631,8 @@ class Chip:
         self.stations = [Station(number) for number in range(STATIONS)]
         self.lfsrs = [Lfsr(state) for state in LFSR_RESET]
         self.slot = None
+        # Accepted TIMINGs not yet stored (C-5): (first frame they can change, station, Timing)
+        self.arriving = []
         self.realignment = None
         self.reservation = None
         self.drop_kind = 0
@@ -665,7 +705,11 @@ class Chip:
         station.alpha = fields["alpha"]
         station.empty = True
         station.pulse = 0
-        station.last_start = None
+        # C-7: an earlier window does not count; every start not earlier than G0 meets the gap
+        station.last_start = count_add(fields["start"], -WINDOW_GAP)
+        # C-4: a kept TIMING loses its deferred mark
+        if station.pending is not None:
+            station.pending.deferred = False
         station.forget_replica()
         self.event("assign", station.number)
 
@@ -816,11 +860,25 @@ class Chip:
             return
         if command.kind == TYPE_TIMING:
             fields = command.fields
-            self.stations[command.station].pending = Timing(fields["delay"], fields["fraction"], fields["start"])
-            self.event("timing_accept", command.station, packet=packet)
+            first = timing_frame(packet) - self.base_cnv
+            self.arriving.append((first, command.station, Timing(fields["delay"], fields["fraction"], fields["start"])))
+            self.event("timing_accept", command.station, packet=packet, first=first)
             return
         self.slot = command
         self.event("setup_accept", command.station, packet=packet)
+
+    def store_timings(self):
+        """C-5: accepted TIMINGs become pending, in arrival order, in the frame before the first that they change."""
+        waiting = []
+        for first, number, timing in self.arriving:
+            if first <= self.frame:
+                raise ModelError(f"station {number}: a TIMING for frame {first} is stored after it")
+            if first == self.frame + 1:
+                self.stations[number].pending = timing
+                self.event("timing_store", number)
+            else:
+                waiting.append((first, number, timing))
+        self.arriving = waiting
 
     def step(self, sample, packets):
         """One frame: sample is None in frame 0; packets are those decoded in this frame."""
@@ -842,6 +900,7 @@ class Chip:
                                  result.residual)
         for packet in packets:
             self.decode(packet)
+        self.store_timings()
         if record is not None:
             record.drop_kind = self.drop_kind
             record.drop_count = self.drop_count
@@ -945,12 +1004,11 @@ def packet_type(packet):
 
 
 def check_sensitivity(events, warnings):
-    """Outcomes that would change if the decoder took a packet up to 6 frames later than the model."""
+    """Outcomes that would change if the decoder took a packet up to 6 frames later than the model.
+
+    A TIMING's first frame is exact (timing_frame), so only its late check is judged here.
+    """
     applies = [event for event in events if event.name in ("assign", "unassign")]
-    station_events = collections.defaultdict(list)
-    for event in events:
-        if event.name in ("assign", "unassign", "open", "grant", "refuse"):
-            station_events[event.station].append(event)
     for event in events:
         packet = event.detail.get("packet")
         if packet is None:
@@ -963,11 +1021,6 @@ def check_sensitivity(events, warnings):
                 if apply.cnv in latency:
                     warnings.append(f"packet at cnv {packet.cnv}: the setup slot frees at cnv {apply.cnv}, "
                                     "within the decoder's latency")
-        if event.name == "timing_accept":
-            for other in station_events[event.station]:
-                if other.cnv in latency:
-                    warnings.append(f"TIMING at cnv {packet.cnv}: station {event.station} has {other.name} "
-                                    f"at cnv {other.cnv}, within the decoder's latency")
         if setup_decision or event.name == "timing_accept":
             if count_distance(stated_sample(packet), event.count) < NOT_LATE_MARGIN:
                 warnings.append(f"packet at cnv {packet.cnv}: stated sample is within {NOT_LATE_MARGIN} "

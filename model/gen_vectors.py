@@ -224,14 +224,32 @@ def two_run():
 
 # The highest station, so that its timer alone keeps the timer clock branch running
 ONE_STATION = 7
+ONE_DELAY = 60
+ONE_FIRST_WINDOW = 100
+
+# C-5: a TIMING sent in the frame before the first window start has its verdict in cycles 51 to 57 and misses
+# that decision; it moves the next pulse 30 samples later. S lies 25 samples after the first window start,
+# clear of the model's 24-sample late margin.
+ONE_LATE_SHIFT = 30
+ONE_LATE_STATED = 25
 
 
 def one_run():
+    second = ONE_FIRST_WINDOW + model.PULSE_SPACING
+
     def check(result):
         busy = {record.busy for record in result.records}
         expect(busy == {0, 37, 40}, f"one: busy counts {busy}")
-        expect(record_at(result, 100).busy == 40, "one: opening frame busy 40")
-    packets = [assign(2, ONE_STATION, 60, 40, codes=(MASTER_A, MASTER_B), pulses=9, mu=16, alpha=1)]
+        expect(record_at(result, ONE_FIRST_WINDOW).busy == 40, "one: opening frame busy 40")
+        opens = [(event.count, event.detail["delay"]) for event in result.events if event.name == "open"]
+        expect(opens == [(ONE_FIRST_WINDOW, ONE_DELAY), (second + ONE_LATE_SHIFT, ONE_DELAY + ONE_LATE_SHIFT)],
+               f"one: the late TIMING misses the first window and moves the second {opens}")
+        expect(event_list(result, "grant", ONE_STATION, "start") == [(second, second + ONE_LATE_SHIFT)],
+               "one: granted at the second pulse's old start")
+    packets = [assign(2, ONE_STATION, ONE_DELAY, ONE_FIRST_WINDOW - ONE_DELAY, codes=(MASTER_A, MASTER_B), pulses=9,
+                      mu=16, alpha=1),
+               timing(ONE_FIRST_WINDOW, ONE_STATION, ONE_DELAY + ONE_LATE_SHIFT, 0,
+                      ONE_FIRST_WINDOW + ONE_LATE_STATED)]
     return Scenario("one", 2650, packets, voices={ONE_STATION: voice(ONE_STATION, 9000.0)}, seed=13, check=check)
 
 
@@ -473,16 +491,35 @@ CONTENTION_STAGGER = 9
 CONTENTION_PULSE = 2000
 CONTENTION_LATER = 300
 
+# C-5: a 4 ns burst TIMING sent in the frame before station 4's second window start has its verdict in
+# cycles 7 to 23 and joins that decision; it moves the pulse 30 samples later. S lies 24 samples after
+# the old start, clear of the model's 24-sample late margin.
+CONTENTION_BURST_SHIFT = 30
+CONTENTION_BURST_STATED = 24
+
+# C-4, C-7: station 7's TIMING moves its second pulse 40 samples later and is refused at the old start.
+# A second ASSIGN, sent 30 frames ahead, applies at G0 = old start + 16, closes that window and keeps
+# the TIMING (S = old start + 26). Its first pulse then starts 190 samples after the closed window's start.
+CONTENTION_DEFERRED_SHIFT = 40
+CONTENTION_DEFERRED_STATED = 26
+CONTENTION_REASSIGN_START = 16
+CONTENTION_REASSIGN_LEAD = 30
+CONTENTION_REASSIGN_DELAY = 100
+
 
 def contention_run():
     """Every timer meets the resampler: an empty station's switch, a grant, same-frame refusals,
     a stated sample just after the new start, a move 1200 samples earlier (an 800-sample gap),
-    a move one sample later granted at the old start, and a TIMING sent as a short 4 ns burst."""
+    a move one sample later granted at the old start, a TIMING sent as a short 4 ns burst that joins
+    the next frame's decision, and an ASSIGN that keeps a deferred TIMING, which then switches at the
+    first pulse of the new group, inside the 513-sample gap of the window that the ASSIGN closed."""
     windows = {station: CONTENTION_FIRST_WINDOW + CONTENTION_STAGGER * station for station in range(model.STATIONS)}
     windows[7] = windows[6]
     starts = {station: 40 * (station + 1) for station in range(model.STATIONS)}
     delays = {station: windows[station] - starts[station] for station in range(model.STATIONS)}
     second = {station: windows[station] + CONTENTION_PULSE for station in range(model.STATIONS)}
+    reassign_start = second[7] + CONTENTION_REASSIGN_START
+    reassigned_new = reassign_start + delays[7] + CONTENTION_DEFERRED_SHIFT
 
     def check(result):
         decisions = [(event.name, event.station, event.count) for event in result.events
@@ -500,6 +537,15 @@ def contention_run():
                f"contention: station 1 unassigned while its later start waits {opens}")
         drops = [event for event in result.events if event.name == "drop"]
         expect(not drops, "contention: the short burst is not dropped")
+        expect(("grant", 4, second[4]) in decisions and (4, second[4] + CONTENTION_BURST_SHIFT) in opens,
+               f"contention: the burst TIMING joins the decision of the next frame {opens}")
+        expect(event_list(result, "assign", 7) == [starts[7], reassign_start], "contention: station 7 assigned again")
+        expect(not event_list(result, "timing_delete", 7), "contention: the ASSIGN keeps station 7's TIMING")
+        reassigned_old = reassign_start + CONTENTION_REASSIGN_DELAY
+        expect(event_list(result, "grant", 7, "start") == [(reassigned_old, reassigned_new)],
+               "contention: the kept TIMING is granted at the first pulse of the new group")
+        expect((7, reassigned_new) in opens and reassigned_new - second[7] < model.WINDOW_GAP,
+               f"contention: station 7 opens inside the closed window's gap {opens}")
 
     packets = []
     for station in range(model.STATIONS):
@@ -512,8 +558,11 @@ def contention_run():
     packets.append(timing(1040, 5, delays[5] + 1, 7, 1500))
     packets.append(unassign(second[1] + 100, 1, second[1] + 200))
     packets.append(timing(1060, 6, delays[6], 30, 1500))
-    packets.append(timing(1080, 7, delays[7], 40, 1500))
-    packets.append(raw(1100, model.timing_bytes(4, delays[4], 0, 1500), burst=True))
+    packets.append(timing(1080, 7, delays[7] + CONTENTION_DEFERRED_SHIFT, 40, second[7] + CONTENTION_DEFERRED_STATED))
+    packets.append(raw(second[4], model.timing_bytes(4, delays[4] + CONTENTION_BURST_SHIFT, 0,
+                                                     second[4] + CONTENTION_BURST_STATED), burst=True))
+    packets.append(assign(reassign_start - CONTENTION_REASSIGN_LEAD, 7, CONTENTION_REASSIGN_DELAY, reassign_start,
+                          parity=1, mu=17, alpha=2))
     packets.sort(key=lambda packet: packet.cnv)
     voices = {station: voice(station, 2500.0 + 250.0 * station) for station in range(model.STATIONS)}
     return Scenario("contention", second[1] + CONTENTION_LATER + 60, packets, voices=voices, seed=22, check=check)

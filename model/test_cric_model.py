@@ -39,6 +39,10 @@ def events_named(result, name, station=None):
             if event.name == name and (station is None or event.station == station)]
 
 
+def opens_with_delay(result, station):
+    return [(event.count, event.detail["delay"]) for event in events_named(result, "open", station)]
+
+
 def record_of(result, sample):
     matches = [record for record in result.records if record.count == sample]
     assert len(matches) == 1
@@ -600,6 +604,49 @@ def test_assign_deletes_earlier_timing_keeps_later():
     assert (opened.count, opened.detail["delay"], opened.detail["fraction"]) == (230, 30, 4)
 
 
+def test_assign_clears_deferred_mark():
+    print("C-4: an ASSIGN that keeps a pending TIMING clears its deferred mark; an UNASSIGN leaves it")
+    for kind, deferred_after in ((model.TYPE_ASSIGN, False), (model.TYPE_UNASSIGN, True)):
+        chip = model.Chip(0, [])
+        chip.frame = 301
+        fields = model.parse_fields(kind, model.assign_bytes(0, 20000, 20, 300) if kind == model.TYPE_ASSIGN
+                                    else model.unassign_bytes(0, 300))[0]
+        chip.slot = model.Command(kind, 0, fields)
+        chip.stations[0].assigned = True
+        chip.stations[0].pending = model.Timing(30, 4, 310, deferred=True)
+        chip.apply_setup()
+        assert chip.stations[0].pending is not None
+        assert chip.stations[0].pending.deferred is deferred_after
+
+
+def test_assign_gap_counts_from_g0():
+    print("C-7: after an ASSIGN, G0 - 513 counts as the last window start; "
+          "a window closed by the ASSIGN does not count")
+    packets = filled_station_packets() + [timing_packet(100, 0, 30, 4, 300), assign_packet(200, 0, 20, 300)]
+    result = run_scenario(packets, 400)
+    opens = [(event.count, event.detail["delay"], event.detail["fraction"])
+             for event in events_named(result, "open", 0)]
+    assert opens == [(150, 100, 0), (330, 30, 4)]
+    assert 330 - 150 < model.WINDOW_GAP
+
+
+def test_deferred_timing_kept_by_assign_switches_at_first_pulse():
+    print("C-4, C-7, C-9: a deferred TIMING kept by an ASSIGN selects the first pulse of the new group, "
+          "granted without the resampler while the station is empty")
+    packets = [assign_packet(2, 0, 100, 50), assign_packet(55, 1, 70, 80),
+               timing_packet(700, 0, 100, 5, 1000), timing_packet(720, 1, 110, 9, 2176),
+               assign_packet(2100, 1, 20, 2166)]
+    result = run_scenario(packets, 2400)
+    assert [event.count for event in events_named(result, "refuse", 1)] == [2150]
+    assert [event.count for event in events_named(result, "assign", 1)] == [80, 2166]
+    assert not events_named(result, "timing_delete", 1)
+    grants = [(event.count, event.detail["start"], event.detail["realign"])
+              for event in events_named(result, "grant", 1)]
+    assert grants == [(2186, 2276, False)]
+    assert [event.count for event in events_named(result, "open", 1)] == [150, 2150, 2276]
+    assert [event.station for event in events_named(result, "realign_start")] == [0]
+
+
 def test_setup_slot_busy_then_free():
     print("C-1, H-13: a second ASSIGN before the first applies is busy; after it applies it is accepted")
     packets = [assign_packet(2, 0, 0, 100), assign_packet(30, 1, 0, 300), assign_packet(150, 1, 0, 300)]
@@ -619,10 +666,38 @@ def test_unknown_word_is_never_read():
 
 
 def test_sensitivity_check_warns():
-    print("the stimulus check warns when a TIMING lands within the decoder latency of a decision")
-    packets = filled_station_packets() + [timing_packet(2147, 0, 100, 0, 4000)]
-    result = model.run(quiet_adc(2300), packets, [model.Control(2300, model.ACTION_END, 0)])
+    print("the stimulus check warns when a setup packet's verdict lies within the decoder latency of the slot freeing")
+    packets = [assign_packet(2, 0, 0, 100), assign_packet(97, 1, 0, 300)]
+    result = model.run(quiet_adc(400), packets, [model.Control(400, model.ACTION_END, 0)])
     assert any("latency" in warning for warning in result.warnings)
+
+
+def test_verdict_cycles_and_timing_storage():
+    print("H-7, C-5: a 40 ns TIMING has its verdict in cycles 51 to 57 and changes window starts from two frames on; "
+          "a 4 ns burst in cycles 7 to 23 and from the next frame on; an uncertain storage fails the model")
+    slow = model.make_packet(300, model.timing_bytes(0, 10, 1, 400))
+    burst = model.make_packet(300, model.timing_bytes(0, 10, 1, 400), burst=True)
+    assert model.verdict_cycles(slow) == (51, 57)
+    assert model.timing_frame(slow) == 302
+    assert model.verdict_cycles(burst) == (7, 23)
+    assert model.timing_frame(burst) == 301
+    straddling = model.Packet(300, 7, False, model.timing_bytes(0, 10, 1, 400))
+    assert model.verdict_cycles(straddling) == (41, 48)
+    with pytest.raises(model.ModelError):
+        model.timing_frame(straddling)
+
+
+def test_late_timing_misses_the_next_window():
+    print("C-5: a TIMING sent in the frame before a window start misses that decision and moves the next pulse; "
+          "the same TIMING as a 4 ns burst joins it")
+    late = filled_station_packets() + [timing_packet(150, 0, 130, 0, 175)]
+    result = run_scenario(late, 2300)
+    assert opens_with_delay(result, 0) == [(150, 100), (2180, 130)]
+    assert [(event.count, event.detail["start"]) for event in events_named(result, "grant", 0)] == [(2150, 2180)]
+    early = filled_station_packets() + [model.make_packet(150, model.timing_bytes(0, 130, 0, 175), burst=True)]
+    result = run_scenario(early, 2300)
+    assert opens_with_delay(result, 0) == [(180, 130), (2180, 130)]
+    assert [(event.count, event.detail["start"]) for event in events_named(result, "grant", 0)] == [(150, 180)]
 
 
 # OUTPUT AND RESET

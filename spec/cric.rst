@@ -160,11 +160,11 @@ Multi-byte fields are sent most significant byte first.
    * - H-4
      - Bytes pass through an asynchronous FIFO of 16 entries. Each entry holds a byte, a last-byte mark and a lost mark.
    * - H-5
-     - The decoder takes one entry a cycle and never stalls, so the FIFO cannot fill at the specified clock rates. At a ``host_clk`` above about 100 MHz it can: a byte that finds the FIFO full is lost, the rest of its packet is discarded, and the packet is dropped as FIFO overflow.
+     - The decoder takes one entry a cycle and never stalls, so the FIFO cannot fill at the specified clock rates. At a ``host_clk`` above about 100 MHz it can: a byte that finds the FIFO full is lost, the rest of its packet is discarded, and the packet is dropped as FIFO overflow. The packet then ends with a mark entry, which takes the next free entry. A byte that arrives while the mark waits finds no free entry: it is lost, and its packet is also dropped as FIFO overflow. A packet that ends while the mark still waits shares that mark: the two packets count as one drop.
    * - H-6
      - A dropped packet has no effect. It increments a 3-bit drop count and sets the last drop kind, both shown in every output frame.
    * - H-7
-     - The drop count and kind change within 4 frames of the end of the packet. They are the only output fields whose frame depends on the phase between ``host_clk`` and ``clk``.
+     - The decoder takes the last byte of a packet in the second or third ``clk`` cycle after the cycle of the ``host_clk`` edge that samples ``host_frm`` at 0 after it, and gives its verdict in the next cycle. The phase between the two clocks decides which, and no design can fix it, since the clocks have no phase relation. If the two possible take cycles lie on either side of a frame boundary, the phase decides the sample count of the late check (H-12). If the two possible verdict cycles do, it decides the output frame that first shows a drop and whether the setup slot is still busy (H-13). If they lie on either side of the boundary between cycles 44 and 45, it decides the first window decision that a TIMING joins (C-5). Every other output field depends on the phase only through these outcomes. The drop count and kind change within 4 frames of the end of the packet.
 
 ASSIGN, type 1, 20 bytes:
 
@@ -242,13 +242,13 @@ Commands
    * - C-3
      - UNASSIGN applies: the station is unassigned. An open window closes. An unassigned station opens no window and its bank is never enabled.
    * - C-4
-     - When an ASSIGN or UNASSIGN applies at sample a, the station's pending TIMING is deleted if its S is earlier than a and kept otherwise. A re-alignment that the station runs or holds a reservation for is stopped before the frame of a, so that its bank sees no access from the start of that frame. Refresh writes of the station that fall in the frame of a are cancelled.
+     - When an ASSIGN or UNASSIGN applies at sample a, the station's pending TIMING is deleted if its S is earlier than a and kept otherwise. An ASSIGN clears the deferred mark of the TIMING that it keeps. A deferred TIMING has S not later than the new start of a pulse of the old group, so a kept one selects the first pulse of the new group (C-7), which is granted without the resampler while the empty flag is set (C-9): the mark would change no outcome. A re-alignment that the station runs or holds a reservation for is stopped before the frame of a, so that its bank sees no access from the start of that frame. Refresh writes of the station that fall in the frame of a are cancelled.
    * - C-5
-     - A TIMING is stored in the station as its pending TIMING when the decoder accepts it, replacing an earlier pending one. It never applies to an unassigned station.
+     - A TIMING is stored in the station as its pending TIMING, replacing an earlier pending one and its deferred mark. A TIMING accepted in cycles 0 to 44 is stored at the end of the next cycle. A TIMING accepted in cycles 45 to 59 is stored in cycle 0 or 1 of the next frame, in arrival order: the timers decide the next frame's window starts from cycle 46 on and need a steady pending TIMING. The delay never makes a TIMING miss its new start: the late check (H-12) puts S at least 8 samples after the count of the frame that takes the packet, and the TIMING joins the decisions for the frames that process that count plus 2 and later. A pending TIMING never applies to an unassigned station.
    * - C-6
      - A pending TIMING applies at a window start only: coarse delay and fraction switch together when the window of the selected pulse opens.
    * - C-7
-     - The selected pulse is the first pulse j, not yet opened, whose new start n = base(j) + D' is not earlier than S and is at least 513 samples after the station's last window start. Pulses before it open with the old timing.
+     - The selected pulse is the first pulse j, not yet opened, whose new start n = base(j) + D' is not earlier than S and is at least 513 samples after the station's last window start. After an ASSIGN, G0 - 513 counts as the last window start until the station opens a window: the ASSIGN has closed any earlier window at G0 and cancelled its refresh writes in the frame of G0 (C-2, C-4), so the bank is free for a window from G0 on. Every n not earlier than G0 then meets the rule. Pulses before the selected pulse open with the old timing.
    * - C-8
      - The decision for pulse j is made at sample min(n, o), where o = base(j) + D is its old start. If the TIMING is granted, pulse j opens at n with the new timing and the pending TIMING is cleared. If it is refused, pulse j opens at o with the old timing and the pending TIMING stays for later pulses, marked deferred.
    * - C-9
@@ -487,7 +487,7 @@ Reset
    * - X-5
      - There is no reset of one domain alone. A reset in mid-traffic drops the packet in flight and the output frame in flight.
    * - X-6
-     - In test mode (``test_mode`` = 1) the synchronisers are bypassed and ``rst_n`` resets every register directly, and the host domain runs on ``clk``.
+     - In test mode (``test_mode`` = 1) the two reset synchronisers are bypassed, so ``rst_n`` resets every register directly, and the host domain runs on ``clk``. The FIFO pointer synchronisers and the core-ready synchroniser stay in their paths and run on ``clk``: with one clock they are two-stage delays, tested through the scan chains like any other register. The host receiver arms at the third rising ``clk`` edge after ``rst_n`` rises.
 
 Clock gating
 ============

@@ -11,7 +11,7 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
 The chip runs from RTL through scan stitching, clock tree, routing and the final database to a sealed and filled GDS (run `pass-1`).
 The design is not signed off: setup, hold and electrical limits miss on the routed layout, the partial-load power ratios miss, and the kit's DRC, LVS and density decks had not finished on the GDS when this was written.
-RTL freeze is not declared: doc/interface.rst lists six differences between specification and RTL that need a decision first.
+RTL freeze is not declared. The six differences between specification and RTL are settled in the specification, for review: doc/interface.rst, Differences settled.
 Figures come from run `pass-1` in `runs/runs.csv` unless a row names another run; `runs/pass1.rst` records the run and its commit.
 
 | target | limit | measured | run |
