@@ -34,6 +34,10 @@ UNITY_GAIN = 1 << model.GAIN_FRACTION_BITS
 RESET_LOW_NS = 300
 DROP_SPACING_FRAMES = 10
 
+# LOAD INTERVALS OF THE POWER RUNS (Kermesite-CRIC specification, Performance, P-3 and P-4)
+ALL_STATIONS = (1 << model.STATIONS) - 1
+TWO_STATIONS = 2
+
 
 # SCENARIO DESCRIPTION
 
@@ -57,6 +61,7 @@ class Scenario:
     extra_pulses: list = dataclasses.field(default_factory=list)
     seed: int = 1
     check: object = None
+    load: object = None  # frames of the run's power interval, for power.hex
 
 
 def voice(station, amplitude, flipped_pulses=()):
@@ -156,8 +161,10 @@ def write_lines(path, words, digits):
     path.write_text("".join(f"{word:0{digits}x}\n" for word in words))
 
 
-def write_vectors(folder, adc, packets, controls, frames):
+def write_vectors(folder, adc, packets, controls, frames, interval=None):
     folder.mkdir(parents=True, exist_ok=True)
+    if interval:
+        write_lines(folder / "power.hex", interval, 6)
     write_lines(folder / "adc.hex", adc, 16)
     host = [host_word(packet) for packet in packets] or [0]
     write_lines(folder / "host.hex", host, 50)
@@ -175,6 +182,24 @@ def check_stimulus(scenario, result):
     for previous, following in zip(drops, drops[1:]):
         if following - previous < DROP_SPACING_FRAMES:
             raise model.ModelError(f"{scenario.name}: drops at cnv {previous} and {following} are too close")
+
+
+def stations_in_window(record):
+    return bin(record.mask).count("1")
+
+
+def load_interval(result, holds):
+    """(first cnv, cnv after the last) of the last contiguous range of output frames in which holds() is true."""
+    chosen = None
+    for record in result.records:
+        if record.frame < model.FIRST_OUTPUT_FRAME or not holds(record):
+            continue
+        if chosen and record.cnv == chosen[1] + 1:
+            chosen[1] = record.cnv
+        else:
+            chosen = [record.cnv, record.cnv]
+    expect(chosen is not None, "the run's load holds in no frame")
+    return chosen[0], chosen[1] + 1
 
 
 def event_list(result, name, station=None, field=None):
@@ -209,7 +234,8 @@ def idle_run():
         expect(all(record.mask == 0 and record.busy == 0 for record in result.records), "idle: a window opened")
     voices = {0: voice(0, 6000.0), 3: voice(3, 3000.0)}
     extra = [(100, 0, 1, 0), (400, 3, -1, 20)]
-    return Scenario("idle", 960, [], voices=voices, extra_pulses=extra, seed=11, check=check)
+    return Scenario("idle", 960, [], voices=voices, extra_pulses=extra, seed=11, check=check,
+                    load=lambda record: record.mask == 0)
 
 
 def two_run():
@@ -219,7 +245,8 @@ def two_run():
         expect(max(record.busy for record in result.records) == 40, "two: busy count")
     packets = [assign(2, 2, 40, 60, mu=17, alpha=1), assign(70, 5, 20, 110, mu=18, alpha=2)]
     voices = {2: voice(2, 7000.0), 5: voice(5, 4000.0)}
-    return Scenario("two", 2700, packets, voices=voices, seed=12, check=check)
+    return Scenario("two", 2700, packets, voices=voices, seed=12, check=check,
+                    load=lambda record: stations_in_window(record) == TWO_STATIONS)
 
 
 # The highest station, so that its timer alone keeps the timer clock branch running
@@ -484,7 +511,8 @@ def workload_run():
         fraction = 24 if station == WORKLOAD_REALIGNED_STATION else 0
         packets.append(timing(1000 + 10 * station, station, delay, fraction, 1500))
     voices = {station: voice(station, 2000.0 + 300.0 * station) for station in range(model.STATIONS)}
-    return Scenario("workload", 2950, packets, voices=voices, seed=21, check=check)
+    return Scenario("workload", 2950, packets, voices=voices, seed=21, check=check,
+                    load=lambda record: record.mask == ALL_STATIONS and record.realign_busy)
 
 CONTENTION_FIRST_WINDOW = 400
 CONTENTION_STAGGER = 9
@@ -602,7 +630,8 @@ def build(scenario, output):
     if scenario.check:
         scenario.check(result)
     folder = output / scenario.name
-    write_vectors(folder, adc, scenario.packets, controls, result.frames)
+    interval = load_interval(result, scenario.load) if scenario.load else None
+    write_vectors(folder, adc, scenario.packets, controls, result.frames, interval)
     return result, folder
 
 

@@ -6,6 +6,11 @@ standard-cell power with no station assigned is at most 15% of full load,
 with two stations in window at most 35%.
 Standard-cell power is the total less the SRAM and pad instances.
 
+Each run is measured over its load interval only ([power] from_ns and to_ns):
+full load is all eight windows open while a re-alignment runs; the idle run
+after its setup frames; the two-station run while both windows are open.
+A run whose activity was counted over the whole bench run fails.
+
 Input: one sign-off power run for each bench run, in FOLDER/RUN/
 (report.json and power/instances.tsv, the sign-off power check's outputs).
 """
@@ -33,6 +38,8 @@ REPORT_PATH = pathlib.Path("report.json")
 NEGATIVE_TOTAL_FLOOR_W = -1e-9  # 1 nW: below it a negative total is an error, not a Liberty artefact
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 RUN_OF_TOTAL = re.compile(r" on the run (\S+), ")
+# The power check's note when power.from_ns or power.to_ns is set.
+WINDOW_NOTE = re.compile(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)")
 # The instance table must add up to the reported figures within this share.
 AGREEMENT = 1e-3
 WATTS_TO_MW = 1e3
@@ -88,9 +95,15 @@ def read_power_figures(path, run):
     # A figure is a number or, as sign-off writes it, an object with its value.
     figures = {name: figure.get("value") if isinstance(figure, dict) else figure
                for name, figure in check.get("figures", {}).items()}
-    for name in ("power_mw", "macro_power_mw", "pad_power_mw"):
+    for name in ("power_mw", "macro_power_mw", "pad_power_mw", "workload_ns"):
         if not isinstance(figures.get(name), (int, float)):
             raise InputError(f"{path}: no figure {name}")
+    windows = [WINDOW_NOTE.search(note) for note in check.get("notes", [])]
+    window = next((found for found in windows if found), None)
+    if not window:
+        raise InputError(f"{path}: activity counted over the whole run {run}; "
+                         f"set [power] from_ns and to_ns to the run's load interval")
+    figures["from_ns"], figures["to_ns"] = float(window[1]), float(window[2])
     return figures
 
 
@@ -119,6 +132,7 @@ def measure_run(folder, run):
                              f"report.json {figure} {figures[figure]:.4f} mW")
     if split["cells"] <= 0:
         raise InputError(f"{folder / run}: standard-cell power is not above zero")
+    split["from_ns"], split["to_ns"], split["interval_ns"] = figures["from_ns"], figures["to_ns"], figures["workload_ns"]
     return split
 
 
@@ -133,11 +147,12 @@ def judge(splits):
 
 
 def format_table(rows):
-    lines = [f"{'run':10s} {'total mW':>10s} {'SRAM mW':>10s} {'pad mW':>10s} {'cells mW':>10s} "
-             f"{'ratio':>7s} {'limit':>7s} verdict"]
+    lines = [f"{'run':10s} {'from ns':>12s} {'to ns':>12s} {'length ns':>11s} {'total mW':>10s} {'SRAM mW':>10s} "
+             f"{'pad mW':>10s} {'cells mW':>10s} {'ratio':>7s} {'limit':>7s} verdict"]
     for run, split, ratio, limit, verdict in rows:
         shown_limit = "-" if limit is None else f"{limit:.2f}"
-        lines.append(f"{run:10s} {split['total']:10.3f} {split['sram']:10.3f} {split['pad']:10.3f} "
+        lines.append(f"{run:10s} {split['from_ns']:12.6g} {split['to_ns']:12.6g} {split['interval_ns']:11.1f} "
+                     f"{split['total']:10.3f} {split['sram']:10.3f} {split['pad']:10.3f} "
                      f"{split['cells']:10.3f} {ratio:7.3f} {shown_limit:>7s} {verdict}")
     return lines
 
@@ -151,6 +166,7 @@ def main():
     print(f"CHECK standard-cell power (total less {SRAM_MASTER} and pad instances) of runs "
           f"{', '.join(RUNS)} from {arguments.folder}")
     print("CHECK " + ", ".join(f"{run} at most {limit:.0%} of {FULL_LOAD_RUN}" for run, limit in RATIO_LIMITS.items()))
+    print("CHECK each run's activity is counted over its load interval ([power] from_ns, to_ns), not the whole run")
     try:
         splits = {run: measure_run(arguments.folder, run) for run in RUNS}
     except InputError as error:

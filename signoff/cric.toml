@@ -52,6 +52,11 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 
 [power]
 workload = "test=$load"
+# Activity over the run's load interval, which the bench prints from the run's power.hex: workload,
+# all eight windows open while a re-alignment runs; idle, after the setup frames; two, both windows
+# open (Kermesite-CRIC specification, Performance, P-3 and P-4).
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # LOCKUP LATCHES
 [[allow]]

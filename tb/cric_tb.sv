@@ -8,6 +8,7 @@ module cric_tb;
   localparam int EXPECTED_LINES = 16384;
   localparam int PACKET_LINES = 256;
   localparam int EVENT_LINES = 16;
+  localparam int POWER_LINES = 4;                 // power.hex: first conversion of the load interval, and the one after it
   localparam int FRAME_CYCLES = 60;
   localparam int FRAME_BYTES = 15;
   localparam int FIRST_FRAME_CONVERSIONS = 3;   // output starts in frame 2
@@ -74,10 +75,12 @@ module cric_tb;
   logic [200:0] packet_lines [PACKET_LINES];
   logic [64:0] event_lines [EVENT_LINES];
   logic [120:0] expected_lines [EXPECTED_LINES];
+  logic [24:0] power_lines [POWER_LINES];
   int adc_count = 0;
   int packet_count = 0;
   int event_count = 0;
   int expected_count = 0;
+  int power_count = 0;
   int end_conversion = 0;
   string test_name = "";
   real period_ns = 8.333;
@@ -97,6 +100,8 @@ module cric_tb;
   bit burst_clock = 1'b0;
   real activity_ns = 0.0;
   real clk_rise_ns = 0.0;
+  real power_from_ns = -1.0;
+  real power_to_ns = -1.0;
 
   // PROTOCOL CHECK STATE
   bit quiet = 1'b1;
@@ -179,6 +184,11 @@ module cric_tb;
     $display("cric_tb: %0d adc_sclk, %0d adc_cnv and %0d olink_clk edges timed; %0d reset-value samples",
              sclk_checks, cnv_checks, olink_checks, quiet_checks);
     $display("FIGURE sample_cycles %0d", max_busy);
+    // The run's load interval, for the sign-off power check (power.from_ns, power.to_ns)
+    if (power_to_ns >= 0.0) begin
+      $display("FIGURE power_from_ns %0.3f", power_from_ns);
+      $display("FIGURE power_to_ns %0.3f", power_to_ns);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -232,6 +242,9 @@ module cric_tb;
     foreach (expected_lines[index]) begin
       expected_lines[index] = {1'b1, 120'h0};
     end
+    foreach (power_lines[index]) begin
+      power_lines[index] = {1'b1, 24'h0};
+    end
     if (test_name == "") begin
       $display("ERROR: no +test=<name> plusarg");
       return;
@@ -245,6 +258,9 @@ module cric_tb;
     $readmemh({folder, "host.hex"}, packet_lines);
     $readmemh({folder, "control.hex"}, event_lines);
     $readmemh({folder, "expected.hex"}, expected_lines);
+    if (readable({folder, "power.hex"})) begin
+      $readmemh({folder, "power.hex"}, power_lines);
+    end
     while (adc_count < ADC_LINES && !adc_lines[adc_count][64]) begin
       adc_count++;
     end
@@ -256,6 +272,9 @@ module cric_tb;
     end
     while (expected_count < EXPECTED_LINES && !expected_lines[expected_count][120]) begin
       expected_count++;
+    end
+    while (power_count < POWER_LINES && !power_lines[power_count][24]) begin
+      power_count++;
     end
     if (adc_count == ADC_LINES || packet_count == PACKET_LINES || event_count == EVENT_LINES || expected_count == EXPECTED_LINES) begin
       $display("ERROR: a vector file fills its array (%0d, %0d, %0d, %0d lines)", adc_count, packet_count, event_count, expected_count);
@@ -288,6 +307,12 @@ module cric_tb;
     end
     if (!end_found) begin
       $display("ERROR: control.hex has no end event");
+      return;
+    end
+    if (power_count != 0 && (power_count != 2 || power_lines[0][23:0] >= power_lines[1][23:0] ||
+                             int'(power_lines[1][23:0]) > end_conversion)) begin
+      $display("ERROR: power.hex holds %0d lines; it needs two conversions, in order, the second not after conversion %0d",
+               power_count, end_conversion);
       return;
     end
     loaded = 1'b1;
@@ -417,6 +442,17 @@ module cric_tb;
     end
   endtask
 
+  // LOAD INTERVAL
+  // From the start of the interval's first frame to the start of the frame after its last.
+  task automatic time_power_interval();
+    if (power_count == 2) begin
+      await_conversion(int'(power_lines[0][23:0]));
+      power_from_ns = $realtime;
+      await_conversion(int'(power_lines[1][23:0]));
+      power_to_ns = $realtime;
+    end
+  endtask
+
   // HOST DRIVER
   task automatic host_lag(bit burst);
     if (burst) begin
@@ -477,6 +513,7 @@ module cric_tb;
         drive_host_clock();
         drive_events();
         send_packets();
+        time_power_interval();
       join_none
     end
   end

@@ -9,7 +9,11 @@ SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 
 
-def write_run(folder, run, cells_w, sram_w=1e-3, pad_w=2e-3, named=None, status="pass"):
+WINDOW = (1200772.8, 1237771.3)  # a load interval, ns
+RUN_NS = 1475765.967  # the bench run's length, ns
+
+
+def write_run(folder, run, cells_w, sram_w=1e-3, pad_w=2e-3, named=None, status="pass", window=WINDOW):
     """One run: a cell split over two instances, eight SRAMs, two pads and a bond pad."""
     rows = [("u_core.a_reg", "sg13g2_dfrbpq_1", cells_w / 2), ("u_core.b", "sg13g2_nand2_1", cells_w / 2)]
     rows += [(f"u_core.gen_station[{i}].u_bank.u_sram", SRAM, sram_w / 8) for i in range(8)]
@@ -23,7 +27,10 @@ def write_run(folder, run, cells_w, sram_w=1e-3, pad_w=2e-3, named=None, status=
         "status": status,
         "items": [{"name": "total", "status": status,
                    "text": f"{total_mw:.4g} mW on the run test={named or run}, mode func, corner typ_1p20V_25C"}],
-        "figures": {"power_mw": total_mw, "macro_power_mw": sram_w * 1e3, "pad_power_mw": pad_w * 1e3}}}}
+        "notes": ["activity comes from a run without cell delays, so glitch power is left out"]
+                 + ([f"activity is counted from {window[0]:g} to {window[1]:g} ns of the run's {RUN_NS:g}"] if window else []),
+        "figures": {"power_mw": total_mw, "macro_power_mw": sram_w * 1e3, "pad_power_mw": pad_w * 1e3,
+                    "workload_ns": (window[1] - window[0]) if window else RUN_NS}}}}
     (folder / run / "report.json").write_text(json.dumps(report))
 
 
@@ -112,3 +119,22 @@ def test_table_against_report_fails(tmp_path):
     report["checks"]["power"]["figures"]["power_mw"] *= 2
     report_path.write_text(json.dumps(report))
     assert run_script(tmp_path).returncode != 0
+
+
+def test_whole_run_activity_fails(tmp_path):
+    # A run without [power] from_ns and to_ns averages setup and gaps into full load.
+    write_run(tmp_path, "workload", 10e-3, window=None)
+    write_run(tmp_path, "idle", 1e-3)
+    write_run(tmp_path, "two", 3e-3)
+    result = run_script(tmp_path)
+    assert result.returncode != 0
+    assert "whole run workload" in result.stdout
+
+
+def test_interval_in_table(tmp_path):
+    write_run(tmp_path, "workload", 10e-3)
+    write_run(tmp_path, "idle", 1e-3)
+    write_run(tmp_path, "two", 3e-3)
+    result = run_script(tmp_path)
+    assert result.returncode == 0
+    assert "1.20077e+06" in result.stdout and "36998.5" in result.stdout
