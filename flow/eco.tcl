@@ -1,114 +1,312 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build_dir/5_2_route.odb
+# INPUTS
+# One ECO round: the routed database, and sign-off's extraction of that database (one SPEF a corner).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/5_2_route.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/5_3_eco.odb"}]
+set eco_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : \
+  "$build_dir/route_parasitics/parasitics"}]
+set eco_name [file rootname [file tail $eco_output]]
+
+read_db $eco_input
 read_kit 0
 set ::clock_tree_built 1
 read_mode_sdc func
 unset_case_analysis [get_ports scan_en]
-set_flow_rc
 set_flow_dont_use
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-# With three corners in one session a forwarded clock's latency mixes them (adc_sclk read 10.4 ns at
-# the fast corner), so repair would chase hold misses that do not exist. The forwarded-clock ports get
-# fixed delay at global route and are judged by sign-off one corner at a time.
-set forwarded_outputs [get_ports {adc_cnv olink_frm olink_dat*}]
-set_false_path -hold -to $forwarded_outputs
-set_false_path -hold -from [get_ports adc_sdo*]
 set block [ord::get_db_block]
-set rcx_rules $platform_dir/rcx_patterns.rules
-set route_threads 13
+set route_threads 10
 
-# EXTRACTED TIMING
-proc extract_routed {} {
-  global rcx_rules build_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+# EXCEPTIONS FOR REPAIR
+# With three corners in one session a forwarded clock's latency mixes them (adc_sclk read 10.4 ns at
+# the fast corner), so repair would chase hold misses that do not exist. The forwarded-clock ports have
+# fixed delay from global route and are judged by sign-off one corner at a time.
+set_false_path -hold -to [get_ports {adc_cnv olink_frm olink_dat*}]
+set_false_path -hold -from [get_ports adc_sdo*]
+# Shift and capture modes time scan_in to the first flop of each chain through the same clock tree.
+# Func mode makes those paths false, so hold from scan_in is put back here for repair; setup stays false
+# because the tester's 10 ns input delay belongs to the 50 ns scan period.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
+# PARASITICS
+# Unchanged nets keep sign-off's extraction. Nets that the repair creates or changes are estimated from
+# placement, with the platform's layer RC scaled towards that extraction. On the first routed layout three
+# long two-pin nets (483 to 940 um) had 1.37 to 1.50 times the platform's wire capacitance at max RC, so
+# 1.22 to 1.34 at nominal; 1.25 is taken, with the 1.12 and 0.88 that sign-off applies for max and min RC.
+# Cut resistances are sign-off's: 20 ohm for Via1 to Via4.
+set rc_platform {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
 }
+set rc_signal {2.07259E-03 1.73072E-04}
+set rc_clock {2.48603E-03 1.44812E-04}
+set via_resistance 20.0E-3                      ;# kohm
+proc set_correlated_rc {nominal_scale} {
+  global rc_platform rc_signal rc_clock via_resistance
+  foreach {corner corner_scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88} {
+    set scale [expr {$nominal_scale * $corner_scale}]
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10 -corner $corner
+    foreach {layer resistance capacitance} $rc_platform {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+    set_wire_rc -signal -resistance [lindex $rc_signal 0] -capacitance [expr {[lindex $rc_signal 1] * $scale}] \
+      -corner $corner
+    set_wire_rc -clock -resistance [lindex $rc_clock 0] -capacitance [expr {[lindex $rc_clock 1] * $scale}] \
+      -corner $corner
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -via $via -resistance $via_resistance -corner $corner
+    }
+  }
+}
+set rc_nominal_scale 1.25
+set_correlated_rc $rc_nominal_scale
+proc load_parasitics {} {
+  global corners eco_parasitics
+  estimate_parasitics -placement
+  foreach corner [lmap corner $corners { lindex $corner 0 }] {
+    read_spef -corner $corner $eco_parasitics/$corner.spef
+  }
+}
+load_parasitics
 
-proc slack_figures {} {
+# FIGURES
+proc slack_line {tag} {
   global setup_corner
-  return [list [sta::worst_slack -max -scene $setup_corner] [sta::worst_slack -min -scene fast_1p32V_m40C] \
-    [sta::worst_slack -min -scene $setup_corner]]
+  return [format "%-22s %10.3f %10.2f %10.3f %10.3f" $tag \
+    [sta::worst_slack -max -scene $setup_corner] [sta::total_negative_slack -max -scene $setup_corner] \
+    [sta::worst_slack -min -scene fast_1p32V_m40C] [sta::worst_slack -min -scene $setup_corner]]
+}
+set lines [list [format "%-22s %10s %10s %10s %10s" step setup_ns tns_ns hold_fast_ns hold_slow_ns]]
+lappend lines [slack_line "sign-off extraction"]
+puts [lindex $lines end]
+
+# CLOCK FANOUT
+# The tree builder left some leaf-tree roots driving 16 to 32 buffers, over Liberty's fanout limit of 8.
+# Their loads are split by location into groups of at most 8, each behind a new buffer at its centre.
+set clock_fanout_limit 8
+set clock_split_master sg13g2_buf_16
+proc location_groups {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -real -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [location_groups [lrange $sorted $half end] $limit]]
+}
+proc clock_nets_over_fanout {limit} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > $limit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+proc split_clock_fanout {} {
+  global block clock_fanout_limit clock_split_master
+  set added 0
+  foreach net [clock_nets_over_fanout $clock_fanout_limit] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend pins [list $iterm $x $y]
+    }
+    set groups [location_groups $pins $clock_fanout_limit]
+    if {[llength $groups] > $clock_fanout_limit} {
+      error "clock net [$net getName]: [llength $pins] loads need a second level of split buffers"
+    }
+    set master [[ord::get_db] findMaster $clock_split_master]
+    foreach group $groups {
+      set name clock_split_$added
+      set x [expr {round([::tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set out [odb::dbNet_create $block ${name}_out]
+      $out setSigType CLOCK
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      incr added
+    }
+    puts "clock net [$net getName]: [llength $pins] loads in [llength $groups] groups"
+  }
+  return $added
 }
 
 # ECO ROUND
-# Fill cells out, repair on the routed extraction, legalise only the new and resized cells, and
+# Fill cells out, repair on sign-off's parasitics, legalise only the new and resized cells, and
 # reroute the nets whose pins moved. Unchanged cells are locked around the legalisation.
 set setup_margin 0.0
-set hold_margin 0.03                            ;# ns
-proc eco_round {round} {
-  global block setup_margin hold_margin report_dir route_threads
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+set hold_margin 0.05                            ;# ns, as at the clock tree and global route
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+puts "clock split buffers: [split_clock_fanout]"
+# Edits made through odb leave est's parasitics inconsistent (EST-0104 in repair_design), so they are
+# loaded again: the new clock nets are estimated, every other net keeps sign-off's extraction.
+load_parasitics
+lappend lines [slack_line "clock fanout split"]
+puts [lindex $lines end]
+# Sign-off's extraction left weak cells driving up to 1 mm of wire (a nand3_1 into 226 fF at 3.0 ns slew).
+# A slew margin of half the Liberty limit buffers those nets before setup repair, which does not
+# rebuffer them.
+set slew_margin 50                              ;# % of the Liberty limit
+set cap_margin 20                               ;# %
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+lappend lines [slack_line "repair_design"]
+puts [lindex $lines end]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+lappend lines [slack_line "repair_timing -setup"]
+puts [lindex $lines end]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+lappend lines [slack_line "repair_timing -hold"]
+puts [lindex $lines end]
+report_checks -path_delay max -scenes $setup_corner -group_path_count 5 -format full_clock_expanded \
+  -fields {cap slew fanout} -digits 3 > $report_dir/${eco_name}_setup.rpt
+report_checks -path_delay min -scenes fast_1p32V_m40C -group_path_count 5 -format full_clock_expanded \
+  -digits 3 > $report_dir/${eco_name}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_name}_electrical.rpt
+
+# ECO_DRY_RUN=1 stops after the repair and its reports, for judging a change before rerouting.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  report_to ${eco_name}_dry.rpt {*}$lines
+  puts [join $lines \n]
+  exit 0
+}
+
+# LEGALISATION AND ROUTING
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# The repair runs before incremental global routing starts, since est stops with EST-0104 when both
+# track the edits. Each new, resized or moved cell is nudged by one site and back once global routing
+# tracks changes, so that its nets are routed again; their old wires are removed.
+global_route -start_incremental
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set touched 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
     }
   }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setLocation $x $y
+}
+puts "new, resized or moved cells: $changed; wires removed on $touched nets"
+global_route -end_incremental
+set antenna_ratio_margin 30                     ;# %, as at global route
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+# A pin of an untouched cell beside a new one can lose its access point: detailed_route then stops with
+# DRT-1231. The nets of such cells are taken up and routed again, and the route is repeated.
+set route_attempts 3
+proc reroute_cell_nets {pins} {
+  global block
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  foreach inst $locked {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "pin $pin: no such cell"
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr touched
       }
     }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+    $inst setLocation $x $y
   }
-  puts "eco round $round: wires removed on $touched nets"
   global_route -end_incremental
-  repair_antennas -iterations 5 -ratio_margin 30
+}
+proc route_detailed {} {
+  global route_attempts route_threads report_dir eco_name
   set_thread_count $route_threads
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  write_db $build_dir/5_3_eco.odb
-}
-
-# ROUNDS
-# Rounds of repair and rerouting; ECO_ROUNDS=0 extracts and reports only.
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set lines [list [format "%-8s %12s %12s %12s" round setup_ns hold_fast_ns hold_slow_ns]]
-# The database is written before any extraction and after each reroute: extract_parasitics drops the
-# router's patches, and a database written after it breaks minimum-area rules (15,000 markers on Metal2).
-write_db $build_dir/5_3_eco.odb
-for {set round 0} {$round <= $eco_rounds} {incr round} {
-  extract_routed
-  lassign [slack_figures] setup hold_fast hold_slow
-  lappend lines [format "%-8d %12.3f %12.3f %12.3f" $round $setup $hold_fast $hold_slow]
-  if {($setup >= 0 && $hold_fast >= 0 && $hold_slow >= 0) || $round == $eco_rounds} {
-    break
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
+      error $message
+    }
+    puts "detailed route attempt $attempt: [llength $pins] pins without access point, their cells' nets routed again"
+    reroute_cell_nets [lsort -unique $pins]
   }
-  eco_round $round
+  error "detailed route: pins without access point after $route_attempts attempts"
 }
+write_db $build_dir/${eco_name}_unrouted.odb
+route_detailed
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 check_placement -verbose
+write_db $eco_output
 
-report_checks -path_delay max -scenes $setup_corner -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/eco_setup.rpt
-report_checks -path_delay min -scenes fast_1p32V_m40C -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/eco_hold.rpt
-lappend lines "" "func mode, OpenRCX extraction (nominal rules) at every corner, slack before each round"
-report_to eco.rpt {*}$lines
+lappend lines "" "func mode; sign-off's SPEF for unchanged nets, correlated placement estimates for changed nets" \
+  "new, resized or moved cells: $changed" "nets rerouted: $touched"
+report_to ${eco_name}.rpt {*}$lines
 puts [join $lines \n]

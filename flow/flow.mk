@@ -15,6 +15,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IMAGE_LEFS := $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
   RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/common.tcl
 FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pads.tcl \
   $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/cric_func.sdc
@@ -26,10 +28,13 @@ BALANCE_INPUTS := $(FLOW_BUILD)/4_1_tree.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/
 CTS_INPUTS := $(FLOW_BUILD)/4_2_balance.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/cric_func.sdc
 GRT_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/cric_func.sdc
 ROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl
-ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cric_func.sdc
+SIGNOFF ?= signoff
+ROUTE_PARASITICS := $(FLOW_BUILD)/route_parasitics
+ROUTE_SPEF := $(foreach corner,$(CORNER_NAMES),$(ROUTE_PARASITICS)/parasitics/$(corner).spef)
+ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl \
+  $(FLOW_DIR)/cric_func.sdc
 FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
 CLOCK_REPORT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/cric_shift.sdc
-CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: synth floorplan global_place place scan cts global_route route eco final clock_cts clock_final clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
@@ -85,6 +90,9 @@ $(FLOW_BUILD)/grt.inputs: $(GRT_INPUTS) FORCE
 $(FLOW_BUILD)/route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
+$(FLOW_BUILD)/route_parasitics.inputs: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_2_route.odb)
+
 $(FLOW_BUILD)/eco.inputs: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
@@ -136,6 +144,11 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.inputs
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl > $(FLOW_BUILD)/logs/5_2_route.log 2>&1
+
+# The ECO repairs on sign-off's own extraction of the routed database, one SPEF a corner.
+$(ROUTE_SPEF) &: $(FLOW_BUILD)/route_parasitics.inputs
+	$(SIGNOFF) run signoff/cric.toml --only parasitics -D database=5_2_route --out $(ROUTE_PARASITICS) -j 4 \
+	  > $(FLOW_BUILD)/logs/route_parasitics.log 2>&1
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1
