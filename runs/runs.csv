@@ -4,3 +4,4 @@ trial-1,3136c46,place,8,107135,94869,2177,56.5,-0.481,-20.06,not timed,log not k
 trial-2,3136c46+,repair,8,,94869,2177,,-12.685,,not timed,not run,not run,,place.tcl with buf_1 and buf_2 barred in repair_design: -12.7 ns before timing repair, stopped and reverted
 trial-3,b1a4a22,place,8,107114,94869,2177,57.1,-0.216,-5.44,not timed,0,not run,1503798,sg13g2_buf_1 barred for all placement repair; global placement of trial-1; worst: engine gain stage -0.216 ns, resampler accumulator -0.135 ns
 pass-1,f927f43,route,8,114377,94869,2177,60.9,-1.268,-103.1,-2.621,0,running at record time,1687122,signoff timing on 5_2_route (extracted max RC); 0 router violations after 9 iterations; antenna 83 to 0 nets in two rounds; ECO stage without rounds; GDS sealed and filled; drc lvs density still running when recorded
+pass-2,6ada6e9,eco,8,,94869,2177,61.8,-0.152,-1.746,-0.760,0,16,,ECO round 1 on sign-off's extraction of pass-1's routed database: 68 clock split buffers and 1861 new or resized cells; 1316 nets rerouted; router stopped at 16 Metal5 shorts; 1329 nets with partial parasitics at sign-off
