@@ -9,10 +9,39 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
 ## Status
 
-The chip runs from RTL through scan stitching, clock tree, routing and the final database to a sealed and filled GDS (run `pass-1`).
-The design is not signed off: setup, hold and electrical limits miss on the routed layout, the partial-load power ratios miss, and the kit's DRC, LVS and density decks had not finished on the GDS when this was written.
-RTL freeze is not declared. The six differences between specification and RTL are settled in the specification, for review: doc/interface.rst, Differences settled.
-Figures come from run `pass-1` in `runs/runs.csv` unless a row names another run; `runs/pass1.rst` records the run and its commit.
+The chip runs from RTL through scan stitching, clock tree, routing, one ECO round on sign-off's extraction, the final database and a sealed and filled GDS (run `pass-2`, from the routed database of run `pass-1`).
+The design is not signed off: setup misses by 0.152 ns at 32 endpoints, scan_in hold by 0.760 ns, and the ECO's reroute left 16 Metal5 shorts, 32 antenna nets and 1,329 nets that sign-off finds without complete parasitics.
+The kit's DRC and LVS decks were still running on the pass-2 GDS when this was written.
+
+RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
+The six differences between specification and RTL are settled in the specification without an RTL change (doc/interface.rst, Differences settled).
+From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Figures marked pass-2 come from the ECO'd final layout of commit `6ada6e9`; other rows name their run (`runs/runs.csv`, `runs/pass1.rst`).
+
+### Pass-2 (ECO round 1), sign-off and own checks on the final layout
+
+| check | limit | measured (run pass-2) | command |
+|---|---|---|---|
+| setup slack, func, slow_1p08V_125C | 0 | -0.152 ns, 32 endpoints, TNS -1.75 ns (pass-1: -1.268 ns, 402) | `signoff run --only slack` |
+| hold slack, func, all corners | 0 | -0.004 ns, 2 endpoints (pass-1: -0.065 ns, 80) | `signoff run --only slack` |
+| hold slack, shift and capture, scan_in to first flop | 0 | -0.760 ns slow, -0.398 ns fast (pass-1: -2.621, -1.322) | `signoff run --only slack` |
+| electrical | Liberty and SDC limits | fanout and slew met; one SRAM A_DOUT 72.9 fF against 64 fF | `signoff run --only electrical` |
+| parasitics | every net extracted | 1,329 of 115,456 nets partial; open | `signoff run --only parasitics` |
+| clocks, corners, sdc, constrained, exceptions | pass | PASS | `signoff run` |
+| lock, design, bench, coverage, mutants, size, structure, equiv, crossings, placement, grid, macros, gatesim | pass | PASS | `signoff run` |
+| antenna | ratio 200 | 32 nets over, up to 349; open | `signoff run --only antenna` |
+| routing | no marker, short or port above Metal5 | 16 Metal5 shorts (core_scan_in[3] with the straps); 38 ports on TopMetal2 bond pads (limit question, `signoff/pending` top_layer) | `signoff run --only routing` |
+| power, full load (all eight windows, re-alignment running) | reported | PASS; activity from 1,200,773 to 1,237,771 ns | `signoff run --only power` |
+| static IR drop | at most 1.6% | PASS | `signoff run --only ir` |
+| standard-cell power ratios, idle and two | 15%, 35% | pass-1 final with load intervals: 6.6% and 26.9% (50.66 mW full load); pass-2 ratio not yet computed | `make power-runs power-ratio` |
+| clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
+| chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
+| flops behind a clock gate | at least 90% | GATED FLOPS PASS | `make gated-flops` |
+| utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% | `make utilisation` |
+| DRC, LVS, density on the pass-2 GDS | clean | running when this was written | `signoff run`, `make density` |
+
+### Earlier rows
 
 | target | limit | measured | run |
 |---|---|---|---|
