@@ -10,7 +10,8 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 ## Status
 
 The chip runs from RTL through scan stitching, clock tree, routing, one ECO round on sign-off's extraction, the final database and a sealed and filled GDS (run `pass-2`, from the routed database of run `pass-1`).
-The design is not signed off: setup misses by 0.152 ns at 32 endpoints, scan_in hold by 0.760 ns, and the ECO's reroute left 16 Metal5 shorts, 32 antenna nets and 1,329 nets that sign-off finds without complete parasitics.
+The design is not signed off: setup misses by 0.152 ns at 32 endpoints, scan_in hold by 0.760 ns, and the ECO's reroute left 16 Metal5 shorts, 32 antenna nets and 1,329 new nets unrouted (created by the repair before incremental global routing started).
+The pass-2 timing figures give those 1,329 nets no wire parasitics, so they are not final.
 The kit's DRC and LVS decks were still running on the pass-2 GDS when this was written.
 
 RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
