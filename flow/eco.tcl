@@ -180,6 +180,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+global_route -start_incremental
 puts "clock split buffers: [split_clock_fanout]"
 # Edits made through odb leave est's parasitics inconsistent (EST-0104 in repair_design), so they are
 # loaded again: the new clock nets are estimated, every other net keeps sign-off's extraction.
@@ -225,10 +226,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# The repair runs before incremental global routing starts, since est stops with EST-0104 when both
-# track the edits. Each new, resized or moved cell is nudged by one site and back once global routing
-# tracks changes, so that its nets are routed again; their old wires are removed.
-global_route -start_incremental
+# Incremental global routing has tracked every edit since the clock split: nets that the repair
+# created get guides only so (started after the repair, 1,329 new nets were left unrouted in run pass-2).
+# Each new, resized or moved cell is also nudged by one site and back, and its old wires are removed.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set touched 0
 set changed 0
