@@ -39,7 +39,7 @@ Status names the run that shows the row, at the commit that the README gives; "o
      - high
      - Empty flag: reads count as zero until the first complete window ends, and no re-alignment runs while it is set (T-7, C-12).
      - bench ``first_window``; gate-level runs from all-ones and random starts
-     - bench ``first_window`` matches the model on RTL and on the synthesised netlist from three random starts and all ones (signoff gatesim); the final netlist not run yet
+     - bench ``first_window`` matches the model on RTL, on the synthesised netlist and on the final netlist of run pass-2, from three random starts and all ones (signoff gatesim, 24 of 24)
    * - DR-5
      - UNASSIGN during a queued or running re-alignment enables an unassigned bank.
      - high
@@ -57,13 +57,13 @@ Status names the run that shows the row, at the commit that the README gives; "o
      - high
      - Trunk and ring spines of sg13g2_buf_16 at 700 um, a buffer after every gate, delay cells at branch drivers and leaves; at most two gate cells on any clock path; bank gates beside A_CLK.
      - the project's insertion and skew report after the clock tree and on the final layout
-     - after the tree (placement parasitics): 3.453/0.513 ns slow, 2.400/0.377 ns typical, 1.781/0.326 ns fast; final layout (run pass-1): 2.512/0.614 ns slow, skew open by 14 ps; typical and fast pass
+     - after the tree (placement parasitics): 3.453/0.513 ns slow, 2.400/0.377 ns typical, 1.781/0.326 ns fast; final layout (run pass-2): 2.530/0.632 ns slow, skew open by 32 ps; typical 1.612/0.397 and fast 1.090/0.272 ns pass
    * - DR-8
      - North and south SRAM rows get no supply connection from vertical TopMetal1.
      - high
      - Horizontal Metal5 straps across their Metal4 pins, joined to TopMetal1.
      - grid check on the floorplan database
-     - signoff grid passes on the final layout; static IR drop 0.126% against 1.6% (run pass-1, map in runs/ir_map.png)
+     - signoff grid and ir pass on the final layout of run pass-2; run pass-1 gave 0.126% against 1.6% (map in runs/ir_map.png)
    * - DR-9
      - The floorplan fits only eight stations.
      - medium
@@ -93,7 +93,7 @@ Status names the run that shows the row, at the commit that the README gives; "o
      - medium
      - A third timing mode, capture: test_mode = 1, scan_en = 0, clk 50 ns, without the host/core exceptions.
      - signoff timing in mode ``capture``
-     - routed layout (run pass-1): capture setup +21.7 ns at every corner; hold misses only from scan_in to each chain's first flop (-2.62 ns slow), which shift shares
+     - routed layout (run pass-2): capture setup met at every corner; hold misses only from scan_in[3] to its chain's first flop (-0.760 ns slow), which shift shares
    * - R2-5
      - A newly opened station issued last in pass 0 and first in pass 1 breaks the six-cycle spacing.
      - high
