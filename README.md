@@ -42,6 +42,22 @@ Figures marked pass-2 come from the ECO'd final layout of commit `6ada6e9`; othe
 | utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% | `make utilisation` |
 | DRC, LVS, density on the pass-2 GDS | clean | running when this was written | `signoff run`, `make density` |
 
+### Design review rows
+
+| row | status |
+|---|---|
+| DR-1 | closed: 57 of 60 cycles a sample, bench `workload` |
+| DR-2 | closed: bank-enable assertion holds in every RTL run; bank-enable check PASS (pass-1 final) |
+| DR-3 | closed: bench `carry` |
+| DR-4 | closed: bench `first_window`, gatesim 24 of 24 on the pass-2 final netlist |
+| DR-5 | closed: bench `orders` and the bank assertion |
+| DR-6 | closed: bench `count` |
+| DR-7 | open: clock skew 0.632 ns at slow on the pass-2 layout (limit 0.6); insertion 2.530 ns |
+| DR-8 | closed: signoff grid and ir PASS (pass-2) |
+| DR-9 | closed: floorplan at 6 and 8 stations |
+
+Each row's case, fix and test are in doc/design_review.rst.
+
 ### Earlier rows
 
 | target | limit | measured | run |
