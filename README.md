@@ -33,9 +33,10 @@ Figures marked pass-2 come from the ECO'd final layout of commit `6ada6e9`; othe
 | lock, design, bench, coverage, mutants, size, structure, equiv, crossings, placement, grid, macros, gatesim | pass | PASS | `signoff run` |
 | antenna | ratio 200 | 32 nets over, up to 349; open | `signoff run --only antenna` |
 | routing | no marker, short or port above Metal5 | 16 Metal5 shorts (core_scan_in[3] with the straps); 38 ports on TopMetal2 bond pads (limit question, `signoff/pending` top_layer) | `signoff run --only routing` |
-| power, full load (all eight windows, re-alignment running) | reported | PASS; activity from 1,200,773 to 1,237,771 ns | `signoff run --only power` |
+| power, full load (all eight windows, re-alignment running) | reported | 73.71 mW total: 51.05 mW standard cells, 0.58 mW SRAM, 22.08 mW pads; activity from 1,200,773 to 1,237,771 ns | `signoff run --only power` |
 | static IR drop | at most 1.6% | PASS | `signoff run --only ir` |
-| standard-cell power ratios, idle and two | 15%, 35% | pass-1 final with load intervals: 6.6% and 26.9% (50.66 mW full load); pass-2 ratio not yet computed | `make power-runs power-ratio` |
+| standard-cell power ratios, idle and two | 15%, 35% | POWER RATIO PASS: idle 6.6% (3.37 mW), two 26.8% (13.70 mW) of full load 51.05 mW, each over its load interval | `make power-runs power-ratio` |
+| bank enables, runs workload, idle, two | none outside window or re-alignment | BANK ENABLE PASS on the final netlist | `make bank-enable` |
 | clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
 | chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
 | flops behind a clock gate | at least 90% | GATED FLOPS PASS | `make gated-flops` |
