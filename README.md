@@ -12,7 +12,7 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 The chip runs from RTL through scan stitching, clock tree, routing, one ECO round on sign-off's extraction, the final database and a sealed and filled GDS (run `pass-2`, from the routed database of run `pass-1`).
 The design is not signed off: setup misses by 0.152 ns at 32 endpoints, scan_in hold by 0.760 ns, and the ECO's reroute left 16 Metal5 shorts, 32 antenna nets and 1,329 new nets unrouted (created by the repair before incremental global routing started).
 The pass-2 timing figures give those 1,329 nets no wire parasitics, so they are not final.
-The kit's DRC and LVS decks were still running on the pass-2 GDS when this was written.
+The full sign-off run on pass-2 is recorded in `runs/signoff.csv`: 23 checks pass; antenna, drc, lvs and parasitics fail; routing, slack and electrical are open.
 
 RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
 The six differences between specification and RTL are settled in the specification without an RTL change (doc/interface.rst, Differences settled).
@@ -41,7 +41,9 @@ Figures marked pass-2 come from the ECO'd final layout of commit `6ada6e9`; othe
 | chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
 | flops behind a clock gate | at least 90% | GATED FLOPS PASS | `make gated-flops` |
 | utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% | `make utilisation` |
-| DRC, LVS, density on the pass-2 GDS | clean | running when this was written | `signoff run`, `make density` |
+| DRC, kit deck, pass-2 GDS | clean | only fill rules fail: fill space at tile edges (fill script fixed, not rerun) and fill off the 5 nm grid; open | `signoff run --only drc` |
+| LVS, kit deck, pass-2 GDS | clean | 1,329 opens (unrouted repair nets) and one core_scan_in[3] short; open | `signoff run --only lvs` |
+| density, kit deck | pass | new fill clean on the pass-1 sealed GDS (Metal2 worst window 36.4%); not run on pass-2 | `make density` |
 
 ### Design review rows
 
