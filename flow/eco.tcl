@@ -301,6 +301,21 @@ proc route_detailed {} {
 }
 write_db $build_dir/${eco_name}_unrouted.odb
 route_detailed
+
+# ANTENNAS AFTER ROUTING
+# repair_antennas above sees global routes only; run pass-2 left 32 nets over the ratio after its reroute.
+# As in the routing stage: diodes by the routed wires and a reroute, while the checker still finds one.
+set antenna_rounds 3
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $report_dir/${eco_name}_antenna_$round.rpt]
+  puts "antenna round $round: $violations violating nets"
+  lappend lines "antenna round $round: $violations violating nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+  route_detailed
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -20,6 +20,7 @@ FILL_CELL = "cric_chip_fill"
 RING_CELL = "cric_chip_seal_ring"
 THREADS = 4
 TILE = 200.0              # Tile side, um, rounded down to a whole number of fill pitches
+GRID = 0.005              # SG13G2 Layout Rules 3.1: every feature on the 5 nm drawing grid
 
 # LAYERS, SG13G2 Layout Rules, section 2 Layer Table
 EDGE_SEAL = (39, 0)
@@ -91,6 +92,25 @@ def fail(message):
 
 def um(value, layout):
     return round(value / layout.dbu)
+
+
+def snap_up(value, grid):
+    return -(-value // grid) * grid
+
+
+def snap_down(value, grid):
+    return value // grid * grid
+
+
+def snapped_origin(area, layout):
+    """The fill grid's origin: the fill area's lower left corner, moved up and right onto the drawing grid.
+
+    The seal ring's corners are cut at 45 degrees, so the inset fill area's corner lies off the grid,
+    and every grid fill shape with it.
+    """
+    grid = um(GRID, layout)
+    corner = area.bbox().p1
+    return db.Point(snap_up(corner.x, grid), snap_up(corner.y, grid))
 
 
 class Collector(db.TileOutputReceiver):
@@ -258,31 +278,41 @@ def place_fill(layout, fill_top, cells, passes, rect_layer, parts, origin):
     return placed, rectangles
 
 
-def split_span(low, high, longest, space):
-    """[low, high] cut into the fewest equal parts no longer than longest, space apart."""
+def split_span(low, high, longest, space, grid):
+    """[low, high] cut into the fewest equal parts no longer than longest, space apart.
+
+    Each part's ends are moved inwards onto the grid, which keeps the space; a part that falls below
+    the shortest side is dropped by the caller.
+    """
     length = high - low
     count = max(1, -(-(length + space) // (longest + space)))
-    return [(low + (length + space) * k // count, low + (length + space) * (k + 1) // count - space)
+    return [(snap_up(low + (length + space) * k // count, grid),
+             snap_down(low + (length + space) * (k + 1) // count - space, grid))
             for k in range(count)]
 
 
-def candidate_rectangles(region, shortest, longest, space):
+def candidate_rectangles(region, shortest, longest, space, grid):
     """Rectangles of the region's parts a shortest-side square fits in, each side cut to at most longest.
 
     The parts are cut into rectangles twice, along horizontal and along vertical lines: the first keeps
     gaps between vertical wires whole, the second gaps between horizontal wires. The candidates overlap.
+    Only parts that are rectangles serve: the bounding box of a part with a 45 degree edge (at the seal
+    ring's corners) would reach out of the free area.
     """
     half = shortest // 2
     wide = region.sized(-half).sized(half)
     found = []
     for orientation in (db.Polygon.PO_horizontal, db.Polygon.PO_vertical):
         for polygon in wide.decompose_convex_to_region(orientation).each():
+            if not polygon.is_box():
+                continue
             box = polygon.bbox()
             if box.width() < shortest or box.height() < shortest:
                 continue
-            for x1, x2 in split_span(box.left, box.right, longest, space):
-                for y1, y2 in split_span(box.bottom, box.top, longest, space):
-                    found.append(db.Box(x1, y1, x2, y2))
+            for x1, x2 in split_span(box.left, box.right, longest, space, grid):
+                for y1, y2 in split_span(box.bottom, box.top, longest, space, grid):
+                    if x2 - x1 >= shortest and y2 - y1 >= shortest:
+                        found.append(db.Box(x1, y1, x2, y2))
     return found
 
 
@@ -336,7 +366,7 @@ def rectangle_fill(layout, region, budget):
     shortest = um(METAL_FILL_MIN, layout)
     longest = um(METAL_FILL_MAX, layout)
     space = um(METAL_FILL_SPACE, layout)
-    candidates = candidate_rectangles(region, shortest, longest, space)
+    candidates = candidate_rectangles(region, shortest, longest, space, um(GRID, layout))
     candidates.sort(key=lambda b: (-b.area(), b.left, b.bottom, b.right, b.top))
     placed = PlacedBoxes(longest + space)
     filled = 0
@@ -387,7 +417,7 @@ def main():
         fail(f"{in_file} has no cell {TOP_CELL}")
     check_input(layout, top)
     area = fill_area(layout, top)
-    origin = area.bbox().p1
+    origin = snapped_origin(area, layout)
     every, macros = outlines(layout, top)
     feol_keepout = every.sized(um(FEOL_HALO, layout))
     fill_top = layout.create_cell(FILL_CELL)
