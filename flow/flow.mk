@@ -146,9 +146,14 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl > $(FLOW_BUILD)/logs/5_2_route.log 2>&1
 
 # The ECO repairs on sign-off's own extraction of the routed database, one SPEF a corner.
+# The run's verdict belongs to the final layout, where the pending list is judged, so it is not the
+# stage's status: the stage fails when a SPEF is missing or empty (the run empties its folder first).
 $(ROUTE_SPEF) &: $(FLOW_BUILD)/route_parasitics.inputs
-	$(SIGNOFF) run signoff/cric.toml --only parasitics -D database=5_2_route --out $(ROUTE_PARASITICS) -j 4 \
+	-$(SIGNOFF) run signoff/cric.toml --only parasitics -D database=5_2_route --out $(ROUTE_PARASITICS) -j 4 \
 	  > $(FLOW_BUILD)/logs/route_parasitics.log 2>&1
+	@for spef in $(ROUTE_SPEF); do \
+	  test -s $$spef || { echo "no SPEF $$spef"; tail -n 20 $(FLOW_BUILD)/logs/route_parasitics.log; exit 1; }; \
+	done
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1
