@@ -91,6 +91,14 @@ TIMING_HOLD_CYCLE = 45
 BURST_SAFE_LENGTH = 16
 BURST_OVERFLOW_LENGTH = 40
 
+# FIFO FILL AT 1 NS (H-4, H-5; interface, Decoder timing): a flash packet's bytes arrive 1 ns apart, and each enters
+# the FIFO at the host_clk edge after it. The decoder takes its first entry in the second or third clk cycle after
+# the cycle of the writing edge, so no entry is freed within two clk periods of the first write. Byte 17 enters
+# 16 periods after byte 1, within those two clk periods: it finds the 16 entries full.
+FLASH_PERIOD_NS = 1
+FIFO_ENTRIES = 16
+FIRST_READ_CYCLES = 2
+
 # BENCH TOLERANCE (bench vector format): drop fields may lag by up to 6 frames
 DROP_LAG_FRAMES = 6
 NOT_LATE_MARGIN = LATE_MARGIN + DROP_LAG_FRAMES + 10
@@ -304,12 +312,15 @@ class Packet:
     length: int
     burst: bool
     data: list
+    flash: bool = False
 
     def byte_list(self):
         stored = list(self.data[:STORED_BYTES]) + [0] * max(0, STORED_BYTES - len(self.data))
         return (stored + [0] * self.length)[:self.length]
 
     def period_ns(self):
+        if self.flash:
+            return FLASH_PERIOD_NS
         return BURST_PERIOD_NS if self.burst else HOST_PERIOD_NS
 
 
@@ -363,8 +374,19 @@ def parse_fields(kind, data):
     return fields, valid
 
 
+def flash_overflows(packet):
+    """H-4, H-5: a flash packet fits if it has at most 16 bytes; byte 17 finds the FIFO full before any read."""
+    if packet.length <= FIFO_ENTRIES:
+        return False
+    if FIFO_ENTRIES * FLASH_PERIOD_NS < FIRST_READ_CYCLES * CLK_NS:
+        return True
+    raise ModelError(f"flash packet of {packet.length} bytes may or may not overflow the FIFO")
+
+
 def burst_overflows(packet):
     """H-5: whether a packet overflows the FIFO; a length between the bounds is not certain."""
+    if packet.flash:
+        return flash_overflows(packet)
     if not packet.burst:
         return False
     if packet.length <= BURST_SAFE_LENGTH:
@@ -416,7 +438,7 @@ def verdict_cycles(packet):
     per byte ahead of the last one, and the decoder takes one entry a cycle.
     """
     end_ns = packet.period_ns() * (packet.length + 1)
-    backlog = packet.length if packet.burst else 0
+    backlog = packet.length if packet.burst or packet.flash else 0
     earliest = math.floor(end_ns / CLK_NS) + VERDICT_FIRST_CYCLE
     latest = math.ceil((end_ns + HOST_PERIOD_NS) / CLK_NS) + VERDICT_LAST_CYCLE + backlog
     return earliest, latest
@@ -439,8 +461,12 @@ def timing_frame(packet):
 
 
 def end_time_ns(packet):
-    """Latest time, from the packet's cnv edge, at which host_frm is low again."""
-    return packet.period_ns() * (packet.length + 2)
+    """Latest time, from the packet's cnv edge, at which host_frm is low again.
+
+    A flash packet starts at the first host_clk rise after the cnv edge, up to one 40 ns period later.
+    """
+    lead_ns = HOST_PERIOD_NS if packet.flash else 0
+    return lead_ns + packet.period_ns() * (packet.length + 2)
 
 
 # PACKET BUILDERS
@@ -472,9 +498,9 @@ def timing_bytes(station, delay, fraction, start):
     return with_checksum(data)
 
 
-def make_packet(cnv, data, length=None, burst=False):
+def make_packet(cnv, data, length=None, burst=False, flash=False):
     length = len(data) if length is None else length
-    return Packet(cnv, length, burst, list(data[:STORED_BYTES]))
+    return Packet(cnv, length, burst, list(data[:STORED_BYTES]), flash)
 
 
 # STATIONS
@@ -1102,7 +1128,7 @@ def read_packets(path):
         if length == 0:
             continue
         data = [(word >> (152 - 8 * index)) & 0xFF for index in range(STORED_BYTES)]
-        packets.append(Packet(word >> 176, length, bool((word >> 160) & 1), data))
+        packets.append(Packet(word >> 176, length, bool((word >> 160) & 1), data, bool((word >> 161) & 1)))
     return packets
 
 

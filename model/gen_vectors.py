@@ -85,8 +85,8 @@ def timing(cnv, station, delay, fraction, start):
     return model.make_packet(cnv, model.timing_bytes(station, delay, fraction, start))
 
 
-def raw(cnv, data, length=None, burst=False):
-    return model.make_packet(cnv, data, length, burst)
+def raw(cnv, data, length=None, burst=False, flash=False):
+    return model.make_packet(cnv, data, length, burst, flash)
 
 
 def replace_byte(data, index, value, fix_checksum=True):
@@ -146,7 +146,7 @@ def controls_of(scenario):
 
 
 def host_word(packet):
-    word = (packet.cnv << 176) | (packet.length << 168) | (int(packet.burst) << 160)
+    word = (packet.cnv << 176) | (packet.length << 168) | (int(packet.flash) << 161) | (int(packet.burst) << 160)
     data = (list(packet.data) + [0] * model.STORED_BYTES)[:model.STORED_BYTES]
     for index, value in enumerate(data):
         word |= value << (152 - 8 * index)

@@ -340,6 +340,10 @@ def valid_assign():
 @pytest.mark.parametrize("name, packet, kind", [
     ("valid assign", model.make_packet(0, valid_assign()), 0),
     ("4 ns burst of 200 bytes", model.make_packet(0, valid_assign(), 200, True), model.DROP_OVERFLOW),
+    ("1 ns flash of 17 bytes", model.make_packet(0, valid_assign(), 17, flash=True), model.DROP_OVERFLOW),
+    ("1 ns flash of 16 bytes, a TIMING and 7 more", model.make_packet(0, model.timing_bytes(1, 5, 5, 300), 16,
+                                                                     flash=True), model.DROP_MALFORMED),
+    ("1 ns flash of a whole TIMING", model.make_packet(0, model.timing_bytes(1, 5, 5, 300), flash=True), 0),
     ("type 0", model.make_packet(0, model.with_checksum([0x03, 0, 0, 0])), model.DROP_MALFORMED),
     ("type 4", model.make_packet(0, model.with_checksum([0x43, 0, 0, 0])), model.DROP_MALFORMED),
     ("station 8", model.make_packet(0, model.with_checksum([0x28, 0, 0, 1])), model.DROP_MALFORMED),
@@ -425,6 +429,17 @@ def test_drop_fields_in_output_frames():
     assert record_of(result, 9).output_bytes()[11] >> 5 == model.DROP_MALFORMED
     assert record_of(result, 49).output_bytes()[14] >> 5 == 3
     assert record_of(result, 49).drop_kind == model.DROP_OVERFLOW
+
+
+def test_flash_fill_bound():
+    print("H-4, H-5: byte 17 of a flash packet arrives before the decoder can free an entry; a burst of 17 is not certain")
+    assert model.FIFO_ENTRIES * model.FLASH_PERIOD_NS < model.FIRST_READ_CYCLES * model.CLK_NS
+    assert not model.burst_overflows(model.make_packet(0, valid_assign(), 16, flash=True))
+    assert model.burst_overflows(model.make_packet(0, valid_assign(), 17, flash=True))
+    with pytest.raises(model.ModelError):
+        model.burst_overflows(model.make_packet(0, valid_assign(), 17, True))
+    flash = model.make_packet(0, valid_assign(), 17, flash=True)
+    assert model.end_time_ns(flash) == model.HOST_PERIOD_NS + 19 * model.FLASH_PERIOD_NS
 
 
 def test_packet_spacing_check_fails_on_overlap():
@@ -734,16 +749,18 @@ def test_vector_files_round_trip(tmp_path):
     print("bench vector format: host and control words read back as written")
     import gen_vectors
     packets = [model.make_packet(0x123, model.timing_bytes(2, 77, 5, 900)),
-               model.make_packet(0x200, model.assign_bytes(4, 20000, 0, 0x300), 200, True)]
+               model.make_packet(0x200, model.assign_bytes(4, 20000, 0, 0x300), 200, True),
+               model.make_packet(0x280, model.timing_bytes(1, 5, 5, 0x300), 16, flash=True)]
     controls = [model.Control(400, model.ACTION_RESET, 300), model.Control(900, model.ACTION_END, 0)]
     gen_vectors.write_vectors(tmp_path, [0x0123456789ABCDEF], packets, controls, [[0] * 15])
     lines = (tmp_path / "host.hex").read_text().split()
     assert all(len(line) == 50 for line in lines)
     assert lines[0].startswith("0001230900")
     assert lines[1].startswith("000200c801")
+    assert lines[2].startswith("0002801002")
     read = model.read_packets(tmp_path / "host.hex")
-    assert [(packet.cnv, packet.length, packet.burst, packet.byte_list()) for packet in read] == \
-        [(packet.cnv, packet.length, packet.burst, packet.byte_list()) for packet in packets]
+    assert [(packet.cnv, packet.length, packet.burst, packet.flash, packet.byte_list()) for packet in read] == \
+        [(packet.cnv, packet.length, packet.burst, packet.flash, packet.byte_list()) for packet in packets]
     assert model.read_controls(tmp_path / "control.hex") == controls
     assert (tmp_path / "control.hex").read_text().split()[0] == "000190010000012c"
     assert (tmp_path / "expected.hex").read_text() == "0" * 30 + "\n"
