@@ -25,6 +25,8 @@ module cric_tb;
   localparam real HOST_OFFSET_NS = 17.1;    // no fixed phase against clk
   localparam real HOST_LAG_NS = 10.0;
   localparam real BURST_LAG_NS = 1.0;
+  localparam real FLASH_HALF_NS = 0.5;     // bytes 1 ns apart: 17 bytes enter the FIFO before the decoder can free an entry
+  localparam real FLASH_LAG_NS = 0.2;
   localparam real TOLERANCE_NS = 0.005;
   localparam int HALF_STEPS = 10;                 // burst half periods in a host_clk half period
   localparam int STATED_PERIOD_PS = 8333;         // the clk period that design.json states
@@ -83,6 +85,7 @@ module cric_tb;
   int power_count = 0;
   int end_conversion = 0;
   string test_name = "";
+  string then_name = "";                          // a second case, run after a reset once the first has passed
   real period_ns = 8.333;
 
   // RUN STATE
@@ -98,6 +101,11 @@ module cric_tb;
   int max_busy = 0;
   bit burst_near = 1'b0;
   bit burst_clock = 1'b0;
+  bit flash_clock = 1'b0;
+  bit packets_done = 1'b0;
+  bit case_complete = 1'b0;
+  int cases_run = 0;
+  real case_start_ns = 0.0;
   real activity_ns = 0.0;
   real clk_rise_ns = 0.0;
   real power_from_ns = -1.0;
@@ -170,17 +178,21 @@ module cric_tb;
     return "drop count and flags";
   endfunction
 
-  task automatic finish_run(bit complete);
-    if (finished) begin
-      return;
-    end
+  task automatic report_case(bit complete);
     if (complete && frames_received != expected_count) begin
       errors++;
       $display("ERROR: %0d frames received, expected.hex holds %0d", frames_received, expected_count);
     end
-    finished = 1'b1;
     $display("cric_tb: %0d frames received of %0d; %0d conversions; %0d packets sent; %0d resets applied",
              frames_received, expected_count, cnv_count, packets_sent, resets_applied);
+  endtask
+
+  task automatic finish_run(bit complete);
+    if (finished) begin
+      return;
+    end
+    report_case(complete);
+    finished = 1'b1;
     $display("cric_tb: %0d adc_sclk, %0d adc_cnv and %0d olink_clk edges timed; %0d reset-value samples",
              sclk_checks, cnv_checks, olink_checks, quiet_checks);
     $display("FIGURE sample_cycles %0d", max_busy);
@@ -230,6 +242,11 @@ module cric_tb;
     bit end_found;
     loaded = 1'b0;
     folder = {"tests/cases/", test_name, "/"};
+    adc_count = 0;
+    packet_count = 0;
+    event_count = 0;
+    expected_count = 0;
+    power_count = 0;
     foreach (adc_lines[index]) begin
       adc_lines[index] = {1'b1, 64'h0};
     end
@@ -330,6 +347,9 @@ module cric_tb;
     $display("cric_tb: checks outputs at 0 from reset until frame 0; watchdog at %0d clk cycles without a frame and at %0d frames",
              SILENCE_CYCLES, end_conversion + SPARE_FRAMES);
     $display("cric_tb: samples the outputs at each falling clk edge and dates each change at the rising clk edge before it");
+    if (then_name != "" && cases_run == 0) begin
+      $display("cric_tb: then resets the chip for %0.0f ns and runs case %s", RESET_NS, then_name);
+    end
   endtask
 
   // DELAYS
@@ -397,7 +417,9 @@ module cric_tb;
     #(HOST_OFFSET_NS);
     forever begin
       host_clk = !host_clk;
-      if (burst_near) begin
+      if (flash_clock) begin
+        #(FLASH_HALF_NS);
+      end else if (burst_near) begin
         steps = 0;
         do begin
           #(BURST_HALF_NS);
@@ -424,9 +446,11 @@ module cric_tb;
   // RESET AND CONTROL EVENTS
   // rst_n falls three quarters of a clk period after a rising clk edge, after the falling edge at which the monitor
   // samples the outputs, so that every output change before the reset is judged.
-  task automatic drive_events();
-    #(RESET_NS);
-    rst_n = 1'b1;
+  task automatic drive_events(bit first_case);
+    if (first_case) begin
+      #(RESET_NS);
+      rst_n = 1'b1;
+    end
     for (int e = 0; e < event_count; e++) begin
       await_conversion(int'(event_lines[e][63:40]));
       if (event_lines[e][39:32] == 8'h01) begin
@@ -454,8 +478,10 @@ module cric_tb;
   endtask
 
   // HOST DRIVER
-  task automatic host_lag(bit burst);
-    if (burst) begin
+  task automatic host_lag(bit burst, bit flash);
+    if (flash) begin
+      #(FLASH_LAG_NS);
+    end else if (burst) begin
       #(BURST_LAG_NS);
     end else begin
       #(HOST_LAG_NS);
@@ -467,10 +493,12 @@ module cric_tb;
       int conversion_index;
       int length;
       bit burst;
+      bit flash;
       logic [159:0] content;
       conversion_index = int'(packet_lines[p][199:176]);
       length = int'(packet_lines[p][175:168]);
       burst = packet_lines[p][160];
+      flash = packet_lines[p][161];
       content = packet_lines[p][159:0];
       burst_near = burst || (p + 1 < packet_count && packet_lines[p + 1][160]);
       if (length == 0) begin
@@ -478,27 +506,62 @@ module cric_tb;
       end
       await_conversion(conversion_index);
       burst_clock = burst;
+      flash_clock = flash;
       @(posedge host_clk);
       for (int index = 0; index < length; index++) begin
-        host_lag(burst);
+        host_lag(burst, flash);
         host_frm = 1'b1;
         host_dat = index < 20 ? content[159 - 8 * index -: 8] : 8'h00;
         @(posedge host_clk);
       end
-      host_lag(burst);
+      host_lag(burst, flash);
       host_frm = 1'b0;
       host_dat = 8'h00;
       @(posedge host_clk);
       burst_clock = 1'b0;
+      flash_clock = 1'b0;
       packets_sent++;
     end
     burst_near = 1'b0;
+    packets_done = 1'b1;
+  endtask
+
+  // NEXT CASE
+  // Once the first case has passed, rst_n falls three quarters of a clk period after the next rising edge, before
+  // another output frame can end; the counters start again, and the next case runs from its own frame 0.
+  task automatic start_next_case(output bit loaded);
+    wait (case_complete && packets_done);
+    @(posedge clk);
+    delay_ps($rtoi(period_ns * 750.0 + 0.5));
+    rst_n = 1'b0;
+    case_start_ns = $realtime;
+    cases_run++;
+    test_name = then_name;
+    then_name = "";
+    cnv_count = 0;
+    frames_received = 0;
+    packets_sent = 0;
+    resets_applied = 0;
+    end_reached = 1'b0;
+    packets_done = 1'b0;
+    case_complete = 1'b0;
+    end_conversion = 0;
+    load_vectors(loaded);
+    if (!loaded) begin
+      errors++;
+      finish_run(1'b0);
+      return;
+    end
+    announce();
+    #(RESET_NS);
+    rst_n = 1'b1;
   endtask
 
   // START
   initial begin
     bit loaded;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0;
     end
@@ -511,10 +574,19 @@ module cric_tb;
       fork
         drive_clock();
         drive_host_clock();
-        drive_events();
+        drive_events(1'b1);
         send_packets();
         time_power_interval();
       join_none
+      if (then_name != "") begin
+        start_next_case(loaded);
+        if (loaded) begin
+          fork
+            drive_events(1'b0);
+            send_packets();
+          join_none
+        end
+      end
     end
   end
 
@@ -737,14 +809,19 @@ module cric_tb;
       fail("adc_cnv rose without olink_clk");
     end
     // END
-    if (end_reached && frames_received >= expected_count) begin
-      finish_run(1'b1);
+    if (end_reached && frames_received >= expected_count && !case_complete) begin
+      if (then_name != "") begin
+        report_case(1'b1);
+        case_complete = 1'b1;
+      end else begin
+        finish_run(1'b1);
+      end
     end
     // WATCHDOGS
     if (rst_n && $realtime - activity_ns > SILENCE_CYCLES * period_ns) begin
       abort($sformatf("no output frame for %0d clk cycles after %0d frames", SILENCE_CYCLES, frames_received));
     end
-    if ($realtime > (end_conversion + SPARE_FRAMES) * FRAME_CYCLES * period_ns) begin
+    if ($realtime - case_start_ns > (end_conversion + SPARE_FRAMES) * FRAME_CYCLES * period_ns) begin
       abort($sformatf("the run exceeds %0d frames of simulated time", end_conversion + SPARE_FRAMES));
     end
     // Outputs start at an unknown value in gate-level runs, so the first clk cycles are not judged.
