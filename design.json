@@ -38,7 +38,7 @@
       "+test=first_window",
       "+test=orders",
       "+test=count",
-      "+test=host_errors",
+      "+test=host_errors +then=fifo_depth",
       "+test=reset",
       "+test=retime",
       "+test=contention"

@@ -596,8 +596,30 @@ def contention_run():
     return Scenario("contention", second[1] + CONTENTION_LATER + 60, packets, voices=voices, seed=22, check=check)
 
 
+# H-4, H-5: bytes 1 ns apart all enter the FIFO before the decoder can free an entry (Decoder timing).
+# A 17-byte packet loses byte 17; a 16-byte packet fits. Both hold a TIMING and zero bytes after it.
+FIFO_OVERFLOW_CNV = 40
+FIFO_FIT_CNV = 60
+FIFO_END_CNV = 100
+
+
+def fifo_depth_run():
+    """The host FIFO holds 16 entries (H-4). A 17-byte flash packet is dropped as FIFO overflow (H-5, H-8);
+    a 16-byte flash packet reaches the decoder whole and is dropped as malformed, longer than a TIMING (H-11).
+    The first packet writes 16 entries and its end mark, so the second starts at an odd write pointer."""
+    too_long = model.timing_bytes(1, 20, 5, 1000)
+
+    def check(result):
+        kinds = [event.detail["kind"] for event in result.events if event.name == "drop"]
+        expect(kinds == [model.DROP_OVERFLOW, model.DROP_MALFORMED], f"fifo_depth: drops {kinds}")
+        expect(record_at(result, FIFO_END_CNV - 10).drop_count == 2, "fifo_depth: two drops")
+    packets = [raw(FIFO_OVERFLOW_CNV, too_long, model.FIFO_ENTRIES + 1, flash=True),
+               raw(FIFO_FIT_CNV, too_long, model.FIFO_ENTRIES, flash=True)]
+    return Scenario("fifo_depth", FIFO_END_CNV, packets, seed=23, check=check)
+
+
 SCENARIOS = [workload_run, idle_run, two_run, one_run, carry_run, first_window_run, orders_run, count_run,
-             host_errors_run, reset_run, retime_run, contention_run]
+             host_errors_run, reset_run, retime_run, contention_run, fifo_depth_run]
 
 
 # BUILD

@@ -766,6 +766,18 @@ def test_vector_files_round_trip(tmp_path):
     assert (tmp_path / "expected.hex").read_text() == "0" * 30 + "\n"
 
 
+@pytest.mark.parametrize("name, keep", [
+    ("fifo_depth", lambda packets: [packets[0], model.make_packet(packets[1].cnv, packets[1].data, 17, flash=True)]),
+])
+def test_new_scenario_checks_fail_on_wrong_stimulus(tmp_path, name, keep):
+    print(f"{name}: its intent check fails when its stimulus no longer does what the run is for")
+    import gen_vectors
+    scenario = getattr(gen_vectors, f"{name}_run")()
+    scenario.packets = keep(scenario.packets)
+    with pytest.raises(AssertionError):
+        gen_vectors.build(scenario, tmp_path)
+
+
 def test_scenario_check_fails_on_wrong_stimulus(tmp_path):
     print("a run's intent check fails when its stimulus no longer does what the run is for")
     import gen_vectors
