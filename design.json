@@ -34,7 +34,7 @@
       "+test=idle",
       "+test=two",
       "+test=one",
-      "+test=carry",
+      "+test=carry +then=held_grant",
       "+test=first_window",
       "+test=orders",
       "+test=count",

@@ -618,8 +618,65 @@ def fifo_depth_run():
     return Scenario("fifo_depth", FIFO_END_CNV, packets, seed=23, check=check)
 
 
+# IC-8 (C-7, C-8), on every station: a first TIMING moves pulse 0 200 samples later and is granted at the old
+# start, so the pulse waits. A second TIMING, stored while it waits, would start that pulse 50 samples after the
+# old start. The pulse still opens at the first TIMING's start, and the second is decided at pulse 1.
+# Old starts are staggered as in workload; each ASSIGN applies before the next one is sent.
+HELD_FIRST_WINDOW = 400
+HELD_STAGGER = 9
+HELD_ASSIGN_SPACING = 40
+HELD_ASSIGN_LEAD = 38
+HELD_LATER = 200
+HELD_SECOND_LATER = 50
+HELD_FIRST_SENT = 330           # after the last ASSIGN applies
+HELD_FIRST_SPACING = 8
+HELD_FIRST_STATED = 40          # after the old start
+HELD_SECOND_SENT = 10           # frames after the old start
+HELD_SECOND_STATED = 5          # before the second TIMING's start
+HELD_TAIL = 30
+
+
+def held_grant_run():
+    old_starts = {station: HELD_FIRST_WINDOW + HELD_STAGGER * station for station in range(model.STATIONS)}
+    group_starts = {station: HELD_ASSIGN_SPACING * (station + 1) for station in range(model.STATIONS)}
+    delays = {station: old_starts[station] - group_starts[station] for station in range(model.STATIONS)}
+
+    def check(result):
+        for station in range(model.STATIONS):
+            old_start = old_starts[station]
+            held_start = old_start + HELD_LATER
+            second_start = old_start + HELD_SECOND_LATER
+            next_start = old_start + model.PULSE_SPACING + HELD_SECOND_LATER
+            grants = event_list(result, "grant", station, "start")
+            expect(grants == [(old_start, held_start), (next_start, next_start)],
+                   f"held_grant: station {station} grants {grants}")
+            opens = [(event.count, event.detail["delay"]) for event in result.events
+                     if event.name == "open" and event.station == station]
+            expect(opens == [(held_start, delays[station] + HELD_LATER),
+                             (next_start, delays[station] + HELD_SECOND_LATER)],
+                   f"held_grant: station {station} opens the held pulse at the first TIMING's start {opens}")
+            expect(event_list(result, "timing_store", station)[-1] < second_start,
+                   f"held_grant: station {station} stores the second TIMING before its start")
+            expect(not record_at(result, second_start).mask & (1 << station),
+                   f"held_grant: station {station} has no window at the second TIMING's start")
+    packets = []
+    for station in range(model.STATIONS):
+        packets.append(assign(group_starts[station] - HELD_ASSIGN_LEAD, station, delays[station],
+                              group_starts[station], mu=16 + station % 3, alpha=1 + station % 3))
+    for station in range(model.STATIONS):
+        packets.append(timing(HELD_FIRST_SENT + HELD_FIRST_SPACING * station, station, delays[station] + HELD_LATER,
+                              0, old_starts[station] + HELD_FIRST_STATED))
+    for station in range(model.STATIONS):
+        second_start = old_starts[station] + HELD_SECOND_LATER
+        packets.append(timing(old_starts[station] + HELD_SECOND_SENT, station, delays[station] + HELD_SECOND_LATER,
+                              0, second_start - HELD_SECOND_STATED))
+    voices = {station: voice(station, 2000.0 + 300.0 * station) for station in range(model.STATIONS)}
+    last_start = old_starts[model.STATIONS - 1] + model.PULSE_SPACING + HELD_SECOND_LATER
+    return Scenario("held_grant", last_start + HELD_TAIL, packets, voices=voices, seed=24, check=check)
+
+
 SCENARIOS = [workload_run, idle_run, two_run, one_run, carry_run, first_window_run, orders_run, count_run,
-             host_errors_run, reset_run, retime_run, contention_run, fifo_depth_run]
+             host_errors_run, reset_run, retime_run, contention_run, fifo_depth_run, held_grant_run]
 
 
 # BUILD
