@@ -66,11 +66,11 @@ Each row's case, fix and test are in doc/design_review.rst.
 | target | limit | measured | run |
 |---|---|---|---|
 | engine cycles per sample, all eight windows open | at most 60 | 57 | bench `workload` |
-| bench runs against the model | all pass | 12 of 12 | `signoff run --only bench` |
-| bench run time, all runs | under 40 s | 24.7 s | `signoff run --only bench` |
-| RTL lines and branches covered | at least 90% | 98.9%, 97.6% | `signoff run --only coverage` |
-| mutants caught (all, control) | 85%, 70% | 26 of 30, 19 of 20 | `signoff run --only mutants` |
-| gate-level runs, synthesised netlist, 3 random starts and all ones | all pass | PASS | `signoff run --only gatesim` (final netlist: see pass-1) |
+| bench runs against the model | all pass | 12 of 12, 14 cases (host_errors then fifo_depth, carry then held_grant) | `signoff run --only bench` |
+| bench run time, all runs | under 40 s | 21.7 s, 18.2 ms simulated | `signoff run --only bench` |
+| RTL lines and branches covered | at least 90% | 99.1%, 97.9%; no run reaches pulse 4 of a group | `signoff run --only coverage` |
+| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20; survivors: bank 4 gate enable, a gain gate's test enable, the ninth-pulse flag | `signoff run --only mutants` |
+| gate-level runs, synthesised netlist, 3 random starts and all ones | all pass | PASS before the fifo_depth and held_grant cases; not rerun | `signoff run --only gatesim` (final netlist: see pass-1) |
 | synthesised logic cells | about 32,000 (est.); 96,000 (size check) | 94,869 (8,876 flops), open against the estimate | `make synth` |
 | scan chains | four, balanced | 2,216, 2,216, 2,216, 2,215 flops; 132 lockup latches | `make scan` |
 | chain flush, stitched netlist | passes | FLUSH PASS, fails on a broken chain | `make flush` |
