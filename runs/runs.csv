@@ -5,3 +5,5 @@ trial-2,3136c46+,repair,8,,94869,2177,,-12.685,,not timed,not run,not run,,place
 trial-3,b1a4a22,place,8,107114,94869,2177,57.1,-0.216,-5.44,not timed,0,not run,1503798,sg13g2_buf_1 barred for all placement repair; global placement of trial-1; worst: engine gain stage -0.216 ns, resampler accumulator -0.135 ns
 pass-1,f927f43,route,8,114377,94869,2177,60.9,-1.268,-103.1,-2.621,0,running at record time,1687122,signoff timing on 5_2_route (extracted max RC); 0 router violations after 9 iterations; antenna 83 to 0 nets in two rounds; ECO stage without rounds; GDS sealed and filled; drc lvs density still running when recorded
 pass-2,6ada6e9,eco,8,,94869,2177,61.8,-0.152,-1.746,-0.760,0,16,,ECO round 1 on sign-off's extraction of pass-1's routed database: 68 clock split buffers and 1861 new or resized cells; 1316 nets rerouted; router stopped at 16 Metal5 shorts; 1329 nets with partial parasitics at sign-off
+pass-3-wire-dry,f5594dd,eco dry run,8,,94869,2177,,-0.615,-19.33,0.050,not run,not run,,ECO repair only on pass-3's routed database with repair_design -max_wire_length 400: after setup repair -0.615 ns against -0.266 ns without the limit; dropped
+pass-3,98bf50d,eco,8,116263,94869,2177,61.8,-1.815,-132.8,-0.214,0,see signoff.csv,1727180,full rebuild from a clean checkout (stages to detailed route equal pass-1); ECO round 1 with guides for every repair net and antenna rounds after routing; every net routed and extracted; 0 antenna nets; setup miss through one 238 fF net (u_core.u_engine.syn_2014 to fanout3859); scan_in[3] hold the only hold miss

@@ -9,41 +9,42 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
 ## Status
 
-The chip runs from RTL through scan stitching, clock tree, routing, one ECO round on sign-off's extraction, the final database and a sealed and filled GDS (run `pass-2`, from the routed database of run `pass-1`).
-The design is not signed off: setup misses by 0.152 ns at 32 endpoints, scan_in hold by 0.760 ns, and the ECO's reroute left 16 Metal5 shorts, 32 antenna nets and 1,329 new nets unrouted (created by the repair before incremental global routing started).
-The pass-2 timing figures give those 1,329 nets no wire parasitics, so they are not final.
-The full sign-off run on pass-2 is recorded in `runs/signoff.csv`: 23 checks pass; antenna, drc, lvs and parasitics fail; routing, slack and electrical are open.
+The chip runs from RTL through scan stitching, clock tree, routing, one ECO round on sign-off's extraction, the final database and a sealed and filled GDS.
+Run `pass-3` rebuilt every stage from a clean checkout at commit `98bf50d` (fill and ECO stage of `f5594dd`); its stages up to detailed routing repeat pass-1 exactly.
+The design is not signed off.
+Setup misses by 1.815 ns at 152 endpoints, all through one net of 238 fF that the ECO's placement estimate put far lower (`runs/pass3.rst`).
+Hold from scan_in[3] to its chain's first flop misses by 0.160 to 0.217 ns in shift and capture.
+Clock skew at the slow corner is 0.632 ns against 0.6 ns.
+Every net is routed and extracted, and no net breaks the antenna ratio.
+
+The full sign-off run on pass-3 (`signoff run signoff/cric.toml --record -j 11`) was still running DRC and LVS when this was written.
+The pending rows cric:antenna and cric:parasitics were stale at its start, so that run reports those two checks as FAIL with nothing failing under them; both rows are now removed.
 
 RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
 The six differences between specification and RTL are settled in the specification without an RTL change (doc/interface.rst, Differences settled).
 From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Figures marked pass-2 come from the ECO'd final layout of commit `6ada6e9`; other rows name their run (`runs/runs.csv`, `runs/pass1.rst`).
+### Pass-3, sign-off and own checks on the final layout
 
-### Pass-2 (ECO round 1), sign-off and own checks on the final layout
-
-| check | limit | measured (run pass-2) | command |
+| check | limit | measured (run pass-3) | command |
 |---|---|---|---|
-| setup slack, func, slow_1p08V_125C | 0 | -0.152 ns, 32 endpoints, TNS -1.75 ns (pass-1: -1.268 ns, 402) | `signoff run --only slack` |
-| hold slack, func, all corners | 0 | -0.004 ns, 2 endpoints (pass-1: -0.065 ns, 80) | `signoff run --only slack` |
-| hold slack, shift and capture, scan_in to first flop | 0 | -0.760 ns slow, -0.398 ns fast (pass-1: -2.621, -1.322) | `signoff run --only slack` |
-| electrical | Liberty and SDC limits | fanout and slew met; one SRAM A_DOUT 72.9 fF against 64 fF | `signoff run --only electrical` |
-| parasitics | every net extracted | 1,329 of 115,456 nets partial; open | `signoff run --only parasitics` |
-| clocks, corners, sdc, constrained, exceptions | pass | PASS | `signoff run` |
-| lock, design, bench, coverage, mutants, size, structure, equiv, crossings, placement, grid, macros, gatesim | pass | PASS | `signoff run` |
-| antenna | ratio 200 | 32 nets over, up to 349; open | `signoff run --only antenna` |
-| routing | no marker, short or port above Metal5 | 16 Metal5 shorts (core_scan_in[3] with the straps); 38 ports on TopMetal2 bond pads (limit question, `signoff/pending` top_layer) | `signoff run --only routing` |
-| power, full load (all eight windows, re-alignment running) | reported | 73.71 mW total: 51.05 mW standard cells, 0.58 mW SRAM, 22.08 mW pads; activity from 1,200,773 to 1,237,771 ns | `signoff run --only power` |
-| static IR drop | at most 1.6% | PASS | `signoff run --only ir` |
-| standard-cell power ratios, idle and two | 15%, 35% | POWER RATIO PASS: idle 6.6% (3.37 mW), two 26.8% (13.70 mW) of full load 51.05 mW, each over its load interval | `make power-runs power-ratio` |
-| bank enables, runs workload, idle, two | none outside window or re-alignment | BANK ENABLE PASS on the final netlist | `make bank-enable` |
+| setup slack, func, slow_1p08V_125C | 0 | -1.815 ns, 152 endpoints, TNS -132.8 ns; open | `signoff run --only slack` |
+| hold slack, func, all corners | 0 | +0.019 ns (fast), +0.042 ns (typical), +0.091 ns (slow) | `signoff run --only slack` |
+| hold slack, shift and capture, scan_in[3] to first flop | 0 | -0.160 ns slow, -0.217 ns typical, -0.214 ns fast; open | `signoff run --only slack` |
+| electrical | Liberty and SDC limits | one net over the slew limit (3.21 ns against 2.51 ns), the setup net; capacitance and fanout met; open | `signoff run --only electrical` |
+| parasitics | every net extracted | every net; the check failed only on its stale pending row | `signoff run --only parasitics` |
+| antenna | ratio 200 | no net over; the check failed only on its stale pending row | `signoff run --only antenna` |
+| routing | no marker, short or port above Metal5 | no marker, short or open; 38 ports on TopMetal2 bond pads (limit question, pending row cric:routing) | `signoff run --only routing` |
+| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power | pass | PASS | `signoff run` |
+| DRC, LVS, IR drop, kit decks on the pass-3 GDS | clean | running at the time of writing | `signoff run --only drc,lvs,ir` |
+| density, kit deck | pass | PASS: Metal1 45.2%, Metal2 40.9%, Metal5 52.2%, Activ 40.4%; no window marker | `make density` |
 | clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
 | chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
 | flops behind a clock gate | at least 90% | GATED FLOPS PASS | `make gated-flops` |
-| utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% | `make utilisation` |
-| DRC, kit deck, pass-2 GDS | clean | only fill rules fail: fill space at tile edges (fill script fixed, not rerun) and fill off the 5 nm grid; open | `signoff run --only drc` |
-| LVS, kit deck, pass-2 GDS | clean | 1,329 opens (unrouted repair nets) and one core_scan_in[3] short; open | `signoff run --only lvs` |
-| density, kit deck | pass | new fill clean on the pass-1 sealed GDS (Metal2 worst window 36.4%); not run on pass-2 | `make density` |
+| utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% (116,263 cells) | `make utilisation` |
+| standard-cell power ratios and bank enables | 15%, 35%; none outside window or re-alignment | running at the time of writing; pass-2: POWER RATIO PASS (idle 6.6%, two 26.8%), BANK ENABLE PASS | `make power-runs power-ratio bank-enable` |
+
+Pass-2 figures, now replaced, are in `runs/pass2.rst`; the pass-3 record is `runs/pass3.rst` with excerpts in `runs/pass3/`.
 
 ### Design review rows
 
@@ -52,11 +53,11 @@ Figures marked pass-2 come from the ECO'd final layout of commit `6ada6e9`; othe
 | DR-1 | closed: 57 of 60 cycles a sample, bench `workload` |
 | DR-2 | closed: bank-enable assertion holds in every RTL run; bank-enable check PASS (pass-1 final) |
 | DR-3 | closed: bench `carry` |
-| DR-4 | closed: bench `first_window`, gatesim 24 of 24 on the pass-2 final netlist |
+| DR-4 | closed: bench `first_window`, gatesim 24 of 24 on the pass-3 final netlist |
 | DR-5 | closed: bench `orders` and the bank assertion |
 | DR-6 | closed: bench `count` |
-| DR-7 | open: clock skew 0.632 ns at slow on the pass-2 layout (limit 0.6); insertion 2.530 ns |
-| DR-8 | closed: signoff grid and ir PASS (pass-2) |
+| DR-7 | open: clock skew 0.632 ns at slow on the pass-3 layout (limit 0.6); insertion 2.530 ns |
+| DR-8 | closed: signoff grid and ir PASS (pass-2); grid PASS on pass-3 |
 | DR-9 | closed: floorplan at 6 and 8 stations |
 
 Each row's case, fix and test are in doc/design_review.rst.
@@ -69,8 +70,8 @@ Each row's case, fix and test are in doc/design_review.rst.
 | bench runs against the model | all pass | 12 of 12, 14 cases (host_errors then fifo_depth, carry then held_grant) | `signoff run --only bench` |
 | bench run time, all runs | under 40 s | 21.7 s, 18.2 ms simulated | `signoff run --only bench` |
 | RTL lines and branches covered | at least 90% | 99.1%, 97.9%; no run reaches pulse 4 of a group | `signoff run --only coverage` |
-| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20; survivors: bank 4 gate enable, a gain gate's test enable, the ninth-pulse flag | `signoff run --only mutants` |
-| gate-level runs, synthesised netlist, 3 random starts and all ones | all pass | PASS before the fifo_depth and held_grant cases; not rerun | `signoff run --only gatesim` (final netlist: see pass-1) |
+| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 (run pass-3); three survivors without a test, listed below | `signoff run --only mutants` |
+| gate-level runs, synthesised and final netlist, 3 random starts and all ones | all pass | PASS, 24 of 24, with the fifo_depth and held_grant cases (run pass-3) | `signoff run --only gatesim` |
 | synthesised logic cells | about 32,000 (est.); 96,000 (size check) | 94,869 (8,876 flops), open against the estimate | `make synth` |
 | scan chains | four, balanced | 2,216, 2,216, 2,216, 2,215 flops; 132 lockup latches | `make scan` |
 | chain flush, stitched netlist | passes | FLUSH PASS, fails on a broken chain | `make flush` |
@@ -100,6 +101,13 @@ Each row's case, fix and test are in doc/design_review.rst.
 | static IR drop, workload | at most 1.6% | 0.126% (1.51 mV, VSS) | `signoff run --only ir`, map in `runs/ir_map.png` |
 
 Open items are listed in `signoff/pending` with their reasons.
+
+Surviving mutants without a test (mutants check of run pass-3, default draw):
+- Bank 4's clock-gate enable with reset_active inverted: the gate then opens outside reset too, which changes power only; no specified port behaviour or register differs, and sign-off's bench rules allow no reference into the design.
+- A gain gate's test enable stuck at 0: it acts only with scan_en at 1, which the bench holds at 0 in functional mode; the chain flush test would see it on a netlist, but it is not a bench run.
+- The ninth-pulse flag of the host decoder inverted: the first port difference comes 18,000 samples after a group start, which needs about 9 ms more simulated time, half the bench's run time again, over its 40 s budget. No bench run reaches pulse 4 of a group.
+
+The fifo_depth case drives host_clk at 1 GHz, far above the specified 25 MHz, so that 17 bytes reach the host FIFO before the decoder frees an entry; it tests the FIFO depth as logic in a zero-delay run, not as a timing claim.
 
 ## Build and test
 
