@@ -104,6 +104,19 @@ proc location_groups {pins limit} {
   return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [location_groups [lrange $sorted $half end] $limit]]
 }
+# Antenna diodes count as capacitance, not as fanout, as sign-off counts them.
+proc is_clock_load {iterm} {
+  return [expr {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]}]
+}
+# A later ECO round finds the split buffers of the earlier ones: new names start after them.
+proc first_free_split_index {} {
+  global block
+  set index 0
+  while {[$block findInst clock_split_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
 proc clock_nets_over_fanout {limit} {
   global block
   set found {}
@@ -113,7 +126,7 @@ proc clock_nets_over_fanout {limit} {
     }
     set loads 0
     foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
+      incr loads [is_clock_load $iterm]
     }
     if {$loads > $limit} {
       lappend found $net
@@ -124,10 +137,11 @@ proc clock_nets_over_fanout {limit} {
 proc split_clock_fanout {} {
   global block clock_fanout_limit clock_split_master
   set added 0
+  set first_index [first_free_split_index]
   foreach net [clock_nets_over_fanout $clock_fanout_limit] {
     set pins {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![is_clock_load $iterm]} {
         continue
       }
       set box [[$iterm getInst] getBBox]
@@ -141,10 +155,13 @@ proc split_clock_fanout {} {
     }
     set master [[ord::get_db] findMaster $clock_split_master]
     foreach group $groups {
-      set name clock_split_$added
+      set name clock_split_[expr {$first_index + $added}]
       set x [expr {round([::tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group]))}]
       set y [expr {round([::tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group]))}]
       set buffer [odb::dbInst_create $block $master $name]
+      if {$buffer eq "NULL"} {
+        error "clock split buffer $name: the name is taken"
+      }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set out [odb::dbNet_create $block ${name}_out]

@@ -33,10 +33,15 @@ ROUTE_PARASITICS := $(FLOW_BUILD)/route_parasitics
 ROUTE_SPEF := $(foreach corner,$(CORNER_NAMES),$(ROUTE_PARASITICS)/parasitics/$(corner).spef)
 ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl \
   $(FLOW_DIR)/cric_func.sdc
-FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
+# The second ECO round repairs on sign-off's extraction of the first round's database.
+ECO2_PARASITICS := $(FLOW_BUILD)/eco_parasitics
+ECO2_SPEF := $(foreach corner,$(CORNER_NAMES),$(ECO2_PARASITICS)/parasitics/$(corner).spef)
+ECO2_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(ECO2_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl \
+  $(FLOW_DIR)/cric_func.sdc
+FINAL_INPUTS := $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
 CLOCK_REPORT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/cric_shift.sdc
 
-.PHONY: synth floorplan global_place place scan cts global_route route eco final clock_cts clock_final clean FORCE
+.PHONY: synth floorplan global_place place scan cts global_route route eco eco2 final clock_cts clock_final clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 global_place: $(FLOW_BUILD)/3_1_global_place.odb
@@ -46,6 +51,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
+eco2: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 clock_cts: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_cts_$(corner).rpt)
 clock_final: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_final_$(corner).rpt)
@@ -96,6 +102,12 @@ $(FLOW_BUILD)/route_parasitics.inputs: $(FLOW_BUILD)/5_2_route.odb FORCE
 $(FLOW_BUILD)/eco.inputs: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
+$(FLOW_BUILD)/eco_parasitics.inputs: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_3_eco.odb)
+
+$(FLOW_BUILD)/eco2.inputs: $(ECO2_INPUTS) FORCE
+	$(call stamp,$(ECO2_INPUTS))
+
 $(FLOW_BUILD)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -145,18 +157,31 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.inputs
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl > $(FLOW_BUILD)/logs/5_2_route.log 2>&1
 
-# The ECO repairs on sign-off's own extraction of the routed database, one SPEF a corner.
+# Each ECO round repairs on sign-off's own extraction of its input database, one SPEF a corner.
 # The run's verdict belongs to the final layout, where the pending list is judged, so it is not the
 # stage's status: the stage fails when a SPEF is missing or empty (the run empties its folder first).
-$(ROUTE_SPEF) &: $(FLOW_BUILD)/route_parasitics.inputs
-	-$(SIGNOFF) run signoff/cric.toml --only parasitics -D database=5_2_route --out $(ROUTE_PARASITICS) -j 4 \
-	  > $(FLOW_BUILD)/logs/route_parasitics.log 2>&1
-	@for spef in $(ROUTE_SPEF); do \
-	  test -s $$spef || { echo "no SPEF $$spef"; tail -n 20 $(FLOW_BUILD)/logs/route_parasitics.log; exit 1; }; \
+# Arguments: database name, output folder, SPEF files.
+define signoff_spef
+	-$(SIGNOFF) run signoff/cric.toml --only parasitics -D database=$(1) --out $(2) -j 4 \
+	  > $(FLOW_BUILD)/logs/$(notdir $(2)).log 2>&1
+	@for spef in $(3); do \
+	  test -s $$spef || { echo "no SPEF $$spef"; tail -n 20 $(FLOW_BUILD)/logs/$(notdir $(2)).log; exit 1; }; \
 	done
+endef
+
+$(ROUTE_SPEF) &: $(FLOW_BUILD)/route_parasitics.inputs
+	$(call signoff_spef,5_2_route,$(ROUTE_PARASITICS),$(ROUTE_SPEF))
+
+$(ECO2_SPEF) &: $(FLOW_BUILD)/eco_parasitics.inputs
+	$(call signoff_spef,5_3_eco,$(ECO2_PARASITICS),$(ECO2_SPEF))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/eco2.inputs
+	ECO_INPUT=$(FLOW_BUILD)/5_3_eco.odb ECO_OUTPUT=$(FLOW_BUILD)/5_4_eco.odb \
+	  ECO_PARASITICS=$(ECO2_PARASITICS)/parasitics \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1

@@ -85,5 +85,20 @@ Estimates of new nets are scaled up 1.25 times for setup, which makes hold paths
 What was not run
 ----------------
 
-A second ECO round was not run in this session; its dry run is recorded in ``runs/runs.csv`` (pass-3-eco2-dry).
-A dry run of repair_design with a 400 um wire-length limit gave -0.615 ns after setup repair, against -0.266 ns without it, and was dropped.
+A second ECO round was not routed in this session.
+Its dry run (repair only, ``ECO_DRY_RUN=1``) on pass-3's ECO database and sign-off's extraction of it read::
+
+    step                     setup_ns     tns_ns hold_fast_ns hold_slow_ns
+    sign-off extraction        -1.815    -132.88     -0.214     -0.160
+    clock split buffers: 0
+    repair_design              -0.740     -20.72     -0.214     -0.160
+    repair_timing -setup       -0.282      -2.76     -0.214     -0.160
+    repair_timing -hold        -0.282      -2.76      0.050      0.154
+
+Its worst setup path after repair runs from the sample counter (``u_clk_rst.sample_count[21]``) to the resampler's ``run_start``.
+Its first line equals sign-off's figures, so the round starts from the routed truth.
+The first attempt stopped in the clock split: the antenna diodes on clock nets were counted as loads, and a new split buffer took the name of one from round 1.
+Both are fixed: diodes are not counted, as sign-off does not count them, and new names start after the last one.
+The flow now runs the second round as its own stage (``make eco2``, database ``5_4_eco``), and the final views read it.
+
+A dry run of repair_design with a 400 um wire-length limit, on pass-3's routed database, gave -0.615 ns after setup repair, against -0.266 ns without the limit, and was dropped.

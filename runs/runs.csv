@@ -7,3 +7,4 @@ pass-1,f927f43,route,8,114377,94869,2177,60.9,-1.268,-103.1,-2.621,0,running at 
 pass-2,6ada6e9,eco,8,,94869,2177,61.8,-0.152,-1.746,-0.760,0,16,,ECO round 1 on sign-off's extraction of pass-1's routed database: 68 clock split buffers and 1861 new or resized cells; 1316 nets rerouted; router stopped at 16 Metal5 shorts; 1329 nets with partial parasitics at sign-off
 pass-3-wire-dry,f5594dd,eco dry run,8,,94869,2177,,-0.615,-19.33,0.050,not run,not run,,ECO repair only on pass-3's routed database with repair_design -max_wire_length 400: after setup repair -0.615 ns against -0.266 ns without the limit; dropped
 pass-3,98bf50d,eco,8,116263,94869,2177,61.8,-1.815,-132.8,-0.214,0,see signoff.csv,1727180,full rebuild from a clean checkout (stages to detailed route equal pass-1); ECO round 1 with guides for every repair net and antenna rounds after routing; every net routed and extracted; 0 antenna nets; setup miss through one 238 fF net (u_core.u_engine.syn_2014 to fanout3859); scan_in[3] hold the only hold miss
+pass-3-eco2-dry,b524441+,eco2 dry run,8,,94869,2177,,-0.282,-2.76,0.050,not run,not run,,second ECO round repair only on pass-3's ECO database and sign-off's SPEF of it: first line equals sign-off (-1.815 ns); after repair -0.282 ns (sample_count to resampler run_start); clock split fixed (diodes not counted as loads; new names)
