@@ -35,14 +35,17 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | parasitics | every net extracted | every net; the check failed only on its stale pending row | `signoff run --only parasitics` |
 | antenna | ratio 200 | no net over; the check failed only on its stale pending row | `signoff run --only antenna` |
 | routing | no marker, short or port above Metal5 | no marker, short or open; 38 ports on TopMetal2 bond pads (limit question, pending row cric:routing) | `signoff run --only routing` |
-| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power | pass | PASS | `signoff run` |
-| DRC, LVS, IR drop, kit decks on the pass-3 GDS | clean | running at the time of writing | `signoff run --only drc,lvs,ir` |
+| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power, ir | pass | PASS | `signoff run` |
+| DRC and LVS, kit decks on the pass-3 GDS | clean | running at the time of writing | `signoff run --only drc,lvs` |
 | density, kit deck | pass | PASS: Metal1 45.2%, Metal2 40.9%, Metal5 52.2%, Activ 40.4%; no window marker | `make density` |
 | clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
 | chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
 | flops behind a clock gate | at least 90% | GATED FLOPS PASS | `make gated-flops` |
 | utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% (116,263 cells) | `make utilisation` |
-| standard-cell power ratios and bank enables | 15%, 35%; none outside window or re-alignment | running at the time of writing; pass-2: POWER RATIO PASS (idle 6.6%, two 26.8%), BANK ENABLE PASS | `make power-runs power-ratio bank-enable` |
+| power, full load (all eight windows, re-alignment running) | reported | 74.30 mW total: 51.65 mW standard cells, 0.58 mW SRAM, 22.08 mW pads; activity from 1,200,773 to 1,237,771 ns | `make power-runs` |
+| standard-cell power ratios, idle and two | 15%, 35% | POWER RATIO PASS: idle 6.6% (3.42 mW), two 26.8% (13.85 mW) of full load 51.65 mW | `make power-runs power-ratio` |
+| bank enables, runs workload, idle, two | none outside window or re-alignment | BANK ENABLE PASS on the final netlist's activity | `make bank-enable` |
+| static IR drop, workload | at most 1.6% | PASS: VDD 5.30 mV (0.442%), VSS 5.00 mV (0.417%); map in `runs/ir_map.png` | `signoff run --only ir` |
 
 Pass-2 figures, now replaced, are in `runs/pass2.rst`; the pass-3 record is `runs/pass3.rst` with excerpts in `runs/pass3/`.
 
@@ -51,13 +54,13 @@ Pass-2 figures, now replaced, are in `runs/pass2.rst`; the pass-3 record is `run
 | row | status |
 |---|---|
 | DR-1 | closed: 57 of 60 cycles a sample, bench `workload` |
-| DR-2 | closed: bank-enable assertion holds in every RTL run; bank-enable check PASS (pass-1 final) |
+| DR-2 | closed: bank-enable assertion holds in every RTL run; bank-enable check PASS (pass-3 final) |
 | DR-3 | closed: bench `carry` |
 | DR-4 | closed: bench `first_window`, gatesim 24 of 24 on the pass-3 final netlist |
 | DR-5 | closed: bench `orders` and the bank assertion |
 | DR-6 | closed: bench `count` |
 | DR-7 | open: clock skew 0.632 ns at slow on the pass-3 layout (limit 0.6); insertion 2.530 ns |
-| DR-8 | closed: signoff grid and ir PASS (pass-2); grid PASS on pass-3 |
+| DR-8 | closed: signoff grid and ir PASS (pass-3), IR map in `runs/ir_map.png` |
 | DR-9 | closed: floorplan at 6 and 8 stations |
 
 Each row's case, fix and test are in doc/design_review.rst.
