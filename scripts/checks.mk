@@ -20,9 +20,11 @@ checks: checks-test bank-enable gated-flops utilisation
 checks-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest scripts/tests -q -p no:cacheprovider
 
+# The workload run also runs sign-off's IR check, whose per-pin voltages the IR map draws.
 power-runs:
 	for run in $(POWER_RUNS); do \
-	  $(SIGNOFF) run signoff/cric.toml --only power -D load=$$run --out $(POWER_RUNS_DIR)/$$run -j 4 || exit 1; \
+	  checks=power; if [ $$run = workload ]; then checks=power,ir; fi; \
+	  $(SIGNOFF) run signoff/cric.toml --only $$checks -D load=$$run --out $(POWER_RUNS_DIR)/$$run -j 4 || exit 1; \
 	done
 
 power-ratio:
