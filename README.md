@@ -17,8 +17,8 @@ Hold from scan_in[3] to its chain's first flop misses by 0.160 to 0.217 ns in sh
 Clock skew at the slow corner is 0.632 ns against 0.6 ns.
 Every net is routed and extracted, and no net breaks the antenna ratio.
 
-The full sign-off run on pass-3 (`signoff run signoff/cric.toml --record -j 11`) was still running DRC and LVS when this was written.
-The pending rows cric:antenna and cric:parasitics were stale at its start, so that run reports those two checks as FAIL with nothing failing under them; both rows are now removed.
+The full sign-off run on pass-3 (`signoff run signoff/cric.toml --record -j 11`) was still running one part of DRC when this was written, so `runs/signoff.csv` still holds the pass-2 record.
+The pending rows cric:antenna, cric:parasitics and cric:lvs were stale at its start, so that run reports those three checks as FAIL with nothing failing under them; the rows are now removed.
 
 RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
 The six differences between specification and RTL are settled in the specification without an RTL change (doc/interface.rst, Differences settled).
@@ -36,7 +36,8 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | antenna | ratio 200 | no net over; the check failed only on its stale pending row | `signoff run --only antenna` |
 | routing | no marker, short or port above Metal5 | no marker, short or open; 38 ports on TopMetal2 bond pads (limit question, pending row cric:routing) | `signoff run --only routing` |
 | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power, ir | pass | PASS | `signoff run` |
-| DRC and LVS, kit decks on the pass-3 GDS | clean | running at the time of writing | `signoff run --only drc,lvs` |
+| LVS, kit deck on the pass-3 GDS | clean | clean: 24 of 25 items pass; the check failed only on its stale pending row | `signoff run --only lvs` |
+| DRC, kit deck on the pass-3 GDS | clean | front, back, wells, density and extra parts 1 to 5 with no counted marker (771 Pad.fR markers at the kit's bond pads, noted by the check and not counted); extra part 0 not finished at the time of writing | `signoff run --only drc` |
 | density, kit deck | pass | PASS: Metal1 45.2%, Metal2 40.9%, Metal5 52.2%, Activ 40.4%; no window marker | `make density` |
 | clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
 | chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
