@@ -41,4 +41,9 @@ own-checks: final
 	$(MAKE) power-runs power-ratio ir-map
 
 signoff: gds own-checks
-	$(SIGNOFF) run $(CONFIG) -j 8
+	$(SIGNOFF) run $(CONFIG) --record -j 8
+
+# The deck's extra rules on the final GDS, alone: hours on one core (part 0).
+.PHONY: drc-extra
+drc-extra: gds
+	$(SIGNOFF) run signoff/cric_extra.toml --only drc -j 3 --out build/so_drc_extra
