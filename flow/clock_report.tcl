@@ -90,6 +90,30 @@ foreach sink $sinks {
   dict set units $unit [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
 }
 
+# TAILS
+# The sinks that keep the skew over its limit: those earlier than the latest less the limit, and those
+# later than the earliest plus the limit. Either set, moved by the excess, would close the skew.
+set tail_shown 10
+proc tail_lines {title tail} {
+  global tail_shown
+  set lines [list "$title: [llength $tail]"]
+  foreach sink [lrange $tail 0 [expr {$tail_shown - 1}]] {
+    lappend lines [format "  %8.3f  %s (%s)" {*}$sink]
+  }
+  return $lines
+}
+set early_tail {}
+set late_tail {}
+foreach sink $sinks {
+  if {[lindex $sink 0] < $insertion - $skew_limit} {
+    lappend early_tail $sink
+  }
+  if {[lindex $sink 0] > [lindex $earliest 0] + $skew_limit} {
+    lappend late_tail $sink
+  }
+}
+set late_tail [lreverse $late_tail]
+
 set verdict [expr {$insertion <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
 set lines [list "clock insertion and skew, clk, shift mode (every register on clk), corner $corner_name" \
   "database $::env(CLOCK_DB), parasitics $::env(CLOCK_PARASITICS), late arrivals of the rising edge with 5% derate" "" \
@@ -105,7 +129,9 @@ lappend lines "" \
   [format "%-32s %10.3f" "SRAM clock pins, earliest" [lindex $srams 0 0]] \
   [format "%-32s %10.3f" "SRAM clock pins, latest" [lindex $srams end 0]] \
   "" "sinks: [llength $sinks], SRAM clock pins: [llength $srams]" \
-  "earliest: [lindex $earliest 1]" "latest: [lindex $latest 1]" \
+  "earliest: [lindex $earliest 1]" "latest: [lindex $latest 1]" "" \
+  {*}[tail_lines "sinks earlier than the latest less the skew limit" $early_tail] \
+  {*}[tail_lines "sinks later than the earliest plus the skew limit" $late_tail] "" \
   "CLOCK $verdict $corner_name insertion [format %.3f $insertion] ns skew [format %.3f $skew] ns"
 set channel [open $::env(CLOCK_REPORT) w]
 puts $channel [join $lines \n]
