@@ -17,8 +17,10 @@ Hold from scan_in[3] to its chain's first flop misses by 0.160 to 0.217 ns in sh
 Clock skew at the slow corner is 0.632 ns against 0.6 ns.
 Every net is routed and extracted, and no net breaks the antenna ratio.
 
-The full sign-off run on pass-3 (`signoff run signoff/cric.toml --record -j 11`) was still running one part of DRC when this was written, so `runs/signoff.csv` still holds the pass-2 record.
-The pending rows cric:antenna, cric:parasitics and cric:lvs were stale at its start, so that run reports those three checks as FAIL with nothing failing under them; the rows are now removed.
+A complete sign-off run on the pass-3 layout (`signoff run signoff/cric.toml --record -j 5`, commit `ac22439`, 1 h 47 min) ended SIGNOFF OPEN: 27 checks pass, and routing, slack and electrical fail only on rows of `signoff/pending`.
+Its figures are in `runs/signoff.csv` and its check lines in `runs/pass3/signoff_run.txt`.
+That configuration runs the DRC deck's main rules, as a release of over 10,000 cells does; the extra rules run alone (`make drc-extra`, configuration `signoff/cric_extra.toml`), since their part 0 runs for hours on one core.
+An earlier run of pass-3 with the extra rules had parts 1 to 5 clean and part 0 unfinished after 135 min.
 
 RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
 The six differences between specification and RTL are settled in the specification without an RTL change (doc/interface.rst, Differences settled).
@@ -32,12 +34,10 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | hold slack, func, all corners | 0 | +0.019 ns (fast), +0.042 ns (typical), +0.091 ns (slow) | `signoff run --only slack` |
 | hold slack, shift and capture, scan_in[3] to first flop | 0 | -0.160 ns slow, -0.217 ns typical, -0.214 ns fast; open | `signoff run --only slack` |
 | electrical | Liberty and SDC limits | one net over the slew limit (3.21 ns against 2.51 ns), the setup net; capacitance and fanout met; open | `signoff run --only electrical` |
-| parasitics | every net extracted | every net; the check failed only on its stale pending row | `signoff run --only parasitics` |
-| antenna | ratio 200 | no net over; the check failed only on its stale pending row | `signoff run --only antenna` |
 | routing | no marker, short or port above Metal5 | no marker, short or open; 38 ports on TopMetal2 bond pads (limit question, pending row cric:routing) | `signoff run --only routing` |
-| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power, ir | pass | PASS | `signoff run` |
-| LVS, kit deck on the pass-3 GDS | clean | clean: 24 of 25 items pass; the check failed only on its stale pending row | `signoff run --only lvs` |
-| DRC, kit deck on the pass-3 GDS | clean | front, back, wells, density and extra parts 1 to 5 with no counted marker (771 Pad.fR markers at the kit's bond pads, noted by the check and not counted); extra part 0 not finished at the time of writing | `signoff run --only drc` |
+| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power, ir, antenna, parasitics, faults, goals | pass | PASS (record run, commit `ac22439`) | `signoff run` |
+| LVS, kit deck on the pass-3 GDS | clean | PASS, 24 of 24 items (record run) | `signoff run --only lvs` |
+| DRC, kit deck on the pass-3 GDS, main rules | clean | PASS (record run); 771 Pad.fR markers where the kit's bond pads meet its I/O cells, noted by the check and not counted | `signoff run --only drc` |\n| DRC, kit deck, extra rules | clean | parts 1 to 5 clean (run pass-3); part 0 unfinished after 135 min; open | `make drc-extra` |
 | density, kit deck | pass | PASS: Metal1 45.2%, Metal2 40.9%, Metal5 52.2%, Activ 40.4%; no window marker | `make density` |
 | clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
 | chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
@@ -128,7 +128,8 @@ It also needs Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 with
 | `make scan cts global_route route eco eco2 final gds` | the back-end stages: scan stitching, clock tree (tree, balance, repair), routing, two ECO rounds on sign-off's extraction, final views, sealed and filled GDS |
 | `make clock_cts clock_final` | the project's clock insertion and skew report at each corner, after the tree and on the final layout |
 | `make flush gated-flops utilisation bank-enable power-runs power-ratio density` | the project's own checks on the final layout (`make own-checks` runs them all) |
-| `make signoff` | every stage from a clean checkout, the own checks, then the sign-off command; hours, not part of CI |
+| `make signoff` | every stage from a clean checkout, the own checks, then the sign-off command with `--record`; hours, not part of CI |
+| `make drc-extra` | the DRC deck's extra rules alone on the final GDS (`signoff/cric_extra.toml`); hours on one core |
 | `signoff run signoff/cric.toml --only design,bench,coverage,mutants` | the function checks |
 
 `build/` may be a link to a folder outside the checkout.
