@@ -8,3 +8,5 @@ pass-2,6ada6e9,eco,8,,94869,2177,61.8,-0.152,-1.746,-0.760,0,16,,ECO round 1 on 
 pass-3-wire-dry,f5594dd,eco dry run,8,,94869,2177,,-0.615,-19.33,0.050,not run,not run,,ECO repair only on pass-3's routed database with repair_design -max_wire_length 400: after setup repair -0.615 ns against -0.266 ns without the limit; dropped
 pass-3,98bf50d,eco,8,116263,94869,2177,61.8,-1.815,-132.8,-0.214,0,see signoff.csv,1727180,full rebuild from a clean checkout (stages to detailed route equal pass-1); ECO round 1 with guides for every repair net and antenna rounds after routing; every net routed and extracted; 0 antenna nets; setup miss through one 238 fF net (u_core.u_engine.syn_2014 to fanout3859); scan_in[3] hold the only hold miss
 pass-3-eco2-dry,b524441+,eco2 dry run,8,,94869,2177,,-0.282,-2.76,0.050,not run,not run,,second ECO round repair only on pass-3's ECO database and sign-off's SPEF of it: first line equals sign-off (-1.815 ns); after repair -0.282 ns (sample_count to resampler run_start); clock split fixed (diodes not counted as loads; new names)
+pass-4,a6c987e,eco2,8,116459,94869,2177,61.8,-0.093,-0.691,0.030,0,main rules clean (see signoff.csv),1730671,ECO round 2 on sign-off's extraction of pass-3's round 1 (kept with make -o): 210 new or resized cells; 233 nets rerouted; one DRT-1231 retry; antenna rounds 27/2/0; electrical met; every hold met; SIGNOFF OPEN (routing top_layer and slack pending)
+pass-4-eco3-dry,a6c987e,eco3 dry run,8,,94869,2177,,-0.052,-0.31,0.052,not run,not run,,third ECO round repair only on pass-4's final database and sign-off's SPEF of it: repair_design first -0.664 ns then repair_timing -0.052 ns; without repair_design repair_timing stops with RSZ-0074

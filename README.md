@@ -9,59 +9,60 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
 ## Status
 
-The chip runs from RTL through scan stitching, clock tree, routing, one ECO round on sign-off's extraction, the final database and a sealed and filled GDS.
-Run `pass-3` rebuilt every stage from a clean checkout at commit `98bf50d` (fill and ECO stage of `f5594dd`); its stages up to detailed routing repeat pass-1 exactly.
+The chip runs from RTL through scan stitching, clock tree, routing, two ECO rounds on sign-off's extraction, the final database and a sealed and filled GDS.
+Run `pass-4` took pass-3's first ECO round through the second (`make eco2`), the final views, the GDS, the own checks and a complete sign-off run (`runs/pass4.rst`).
+Pass-3 rebuilt every stage from a clean checkout at commit `98bf50d`; pass-4 kept its first ECO round, made with the ECO script of `f5594dd`, so a rebuild from a clean checkout redoes that round with today's clock split and differs from pass-4 in a few clock buffers.
 The design is not signed off.
-Setup misses by 1.815 ns at 152 endpoints, all through one net of 238 fF that the ECO's placement estimate put far lower (`runs/pass3.rst`).
-Hold from scan_in[3] to its chain's first flop misses by 0.160 to 0.217 ns in shift and capture.
-Clock skew at the slow corner is 0.632 ns against 0.6 ns.
-Every net is routed and extracted, and no net breaks the antenna ratio.
+Setup misses by 0.093 ns at 21 endpoints (TNS -0.691 ns), func mode, slow corner; every hold check passes in every mode and corner (worst +0.030 ns).
+Clock skew at the slow corner is 0.632 ns against 0.6 ns (DR-7).
+Every net is routed and extracted, no net breaks the antenna ratio, and every slew, capacitance and fanout limit is met.
 
-A complete sign-off run on the pass-3 layout (`signoff run signoff/cric.toml --record -j 5`, commit `ac22439`, 1 h 47 min) ended SIGNOFF OPEN: 27 checks pass, and routing, slack and electrical fail only on rows of `signoff/pending`.
-Its figures are in `runs/signoff.csv` and its check lines in `runs/pass3/signoff_run.txt`.
-That configuration runs the DRC deck's main rules, as a release of over 10,000 cells does; the extra rules run alone (`make drc-extra`, configuration `signoff/cric_extra.toml`), since their part 0 runs for hours on one core.
-An earlier run of pass-3 with the extra rules had parts 1 to 5 clean and part 0 unfinished after 135 min.
+The complete sign-off run on the pass-4 layout (`signoff run signoff/cric.toml --record -j 8`, commit `a6c987e`, 1 h 29 min) ended SIGNOFF OPEN: 28 checks pass, and routing and slack fail only on rows of `signoff/pending`.
+Its figures are in `runs/signoff.csv`, its check lines in `runs/pass4/signoff_run.txt` and its slack by mode and corner in `runs/pass4/slack.txt`.
+That configuration runs the DRC deck's main rules, as a release of over 10,000 cells does; the extra rules run alone (`make drc-extra`, configuration `signoff/cric_extra.toml`), since they run for hours on one core.
+The extra rules have no verdict yet on any layout: on pass-3's GDS an earlier run had parts 1 to 5 clean and part 0 unfinished after 135 min, and a run of `signoff/cric_extra.toml` on that GDS had its extra rules still running after 4 h when this was written.
 
 RTL freeze is declared at commit `3136c46`, the last commit that changed `rtl/`.
 The six differences between specification and RTL are settled in the specification without an RTL change (doc/interface.rst, Differences settled).
 From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-### Pass-3, sign-off and own checks on the final layout
+### Pass-4, sign-off and own checks on the final layout
 
-| check | limit | measured (run pass-3) | command |
+| check | limit | measured (run pass-4) | command |
 |---|---|---|---|
-| setup slack, func, slow_1p08V_125C | 0 | -1.815 ns, 152 endpoints, TNS -132.8 ns; open | `signoff run --only slack` |
-| hold slack, func, all corners | 0 | +0.019 ns (fast), +0.042 ns (typical), +0.091 ns (slow) | `signoff run --only slack` |
-| hold slack, shift and capture, scan_in[3] to first flop | 0 | -0.160 ns slow, -0.217 ns typical, -0.214 ns fast; open | `signoff run --only slack` |
-| electrical | Liberty and SDC limits | one net over the slew limit (3.21 ns against 2.51 ns), the setup net; capacitance and fanout met; open | `signoff run --only electrical` |
+| setup slack, func, slow_1p08V_125C | 0 | -0.093 ns, 21 endpoints, TNS -0.691 ns; open (pending row cric:slack) | `signoff run --only slack` |
+| setup slack, func typical and fast; shift and capture, every corner | 0 | +2.057 ns or more | `signoff run --only slack` |
+| hold slack, func, shift and capture, every corner | 0 | +0.030 ns fast, +0.064 ns typical, +0.126 ns slow (bank 0 sram_din[30] to its SRAM's A_DIN[30]) | `signoff run --only slack` |
+| electrical | Liberty and SDC limits | PASS | `signoff run --only electrical` |
 | routing | no marker, short or port above Metal5 | no marker, short or open; 38 ports on TopMetal2 bond pads (limit question, pending row cric:routing) | `signoff run --only routing` |
-| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, corners, exceptions, constrained, clocks, sdc, power, ir, antenna, parasitics, faults, goals | pass | PASS (record run, commit `ac22439`) | `signoff run` |
-| LVS, kit deck on the pass-3 GDS | clean | PASS, 24 of 24 items (record run) | `signoff run --only lvs` |
-| DRC, kit deck on the pass-3 GDS, main rules | clean | PASS (record run); 771 Pad.fR markers where the kit's bond pads meet its I/O cells, noted by the check and not counted | `signoff run --only drc` |\n| DRC, kit deck, extra rules | clean | parts 1 to 5 clean (run pass-3); part 0 unfinished after 135 min; open | `make drc-extra` |
-| density, kit deck | pass | PASS: Metal1 45.2%, Metal2 40.9%, Metal5 52.2%, Activ 40.4%; no window marker | `make density` |
-| clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
-| chain flush, final netlist | passes | FLUSH PASS, four chains | `make flush` |
+| lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, grid, macros, antenna, parasitics, electrical, corners, exceptions, constrained, clocks, sdc, power, ir, drc, lvs, goals, faults | pass | PASS (record run, commit `a6c987e`) | `signoff run` |
+| LVS, kit deck on the pass-4 GDS | clean | PASS, 24 of 24 items (record run) | `signoff run --only lvs` |
+| DRC, kit deck on the pass-4 GDS, main rules | clean | PASS (record run); 771 Pad.fR markers where the kit's bond pads meet its I/O cells, noted by the check and not counted | `signoff run --only drc` |
+| DRC, kit deck, extra rules | clean | no verdict: pass-3's GDS, parts 1 to 5 clean, part 0 unfinished; open | `make drc-extra` |
+| density, kit deck | pass | PASS: Activ 40.45%, GatPoly 21.80%, Metal1 45.19%, Metal2 40.87%, Metal3 50.39%, Metal4 50.71%, Metal5 52.18%, TopMetal1 46.85%, TopMetal2 41.70%; no window marker | `make density` |
+| clock insertion and skew, own report (OpenRCX nominal) | 3.5 ns, 0.6 ns | slow 2.530/0.632 (skew open; 145 sinks over earliest + 0.6 ns), typical 1.612/0.397, fast 1.090/0.272 ns | `make clock_final` |
+| chain flush, final netlist | passes | FLUSH PASS, four chains of 2,216, 2,216, 2,216 and 2,215 flops | `make flush` |
 | flops behind a clock gate | at least 90% | GATED FLOPS PASS | `make gated-flops` |
-| utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% (116,263 cells) | `make utilisation` |
-| power, full load (all eight windows, re-alignment running) | reported | 74.30 mW total: 51.65 mW standard cells, 0.58 mW SRAM, 22.08 mW pads; activity from 1,200,773 to 1,237,771 ns | `make power-runs` |
-| standard-cell power ratios, idle and two | 15%, 35% | POWER RATIO PASS: idle 6.6% (3.42 mW), two 26.8% (13.85 mW) of full load 51.65 mW | `make power-runs power-ratio` |
+| utilisation, cells and SRAMs over the core | reported (52% planned) | 61.8% (116,459 cells) | `make utilisation` |
+| power, full load (all eight windows, re-alignment running) | reported | 74.36 mW total: 51.71 mW standard cells, 0.58 mW SRAM, 22.08 mW pads; activity from 1,200,773 to 1,237,771 ns | `make power-runs` |
+| standard-cell power ratios, idle and two | 15%, 35% | POWER RATIO PASS: idle 6.6% (3.43 mW), two 26.8% (13.87 mW) of full load 51.71 mW | `make power-runs power-ratio` |
 | bank enables, runs workload, idle, two | none outside window or re-alignment | BANK ENABLE PASS on the final netlist's activity | `make bank-enable` |
-| static IR drop, workload | at most 1.6% | PASS: VDD 5.30 mV (0.442%), VSS 5.00 mV (0.417%); map in `runs/ir_map.png` | `signoff run --only ir` |
+| static IR drop, workload | at most 1.6% | PASS: VDD 5.31 mV (0.442%), VSS 5.01 mV (0.417%); map in `runs/ir_map.png` | `signoff run --only ir` |
 
-Pass-2 figures, now replaced, are in `runs/pass2.rst`; the pass-3 record is `runs/pass3.rst` with excerpts in `runs/pass3/`.
+Pass-3 figures, now replaced, are in `runs/pass3.rst` (its sign-off record in `runs/pass3/signoff_run.txt`); pass-4's record is `runs/pass4.rst` with excerpts in `runs/pass4/`.
 
 ### Design review rows
 
 | row | status |
 |---|---|
 | DR-1 | closed: 57 of 60 cycles a sample, bench `workload` |
-| DR-2 | closed: bank-enable assertion holds in every RTL run; bank-enable check PASS (pass-3 final) |
+| DR-2 | closed: bank-enable assertion holds in every RTL run; bank-enable check PASS (pass-4 final) |
 | DR-3 | closed: bench `carry` |
-| DR-4 | closed: bench `first_window`, gatesim 24 of 24 on the pass-3 final netlist |
+| DR-4 | closed: bench `first_window`, gatesim 24 of 24 on the pass-4 final netlist |
 | DR-5 | closed: bench `orders` and the bank assertion |
 | DR-6 | closed: bench `count` |
-| DR-7 | open: clock skew 0.632 ns at slow on the pass-3 layout (limit 0.6); insertion 2.530 ns |
-| DR-8 | closed: signoff grid and ir PASS (pass-3), IR map in `runs/ir_map.png` |
+| DR-7 | open: clock skew 0.632 ns at slow on the pass-4 layout (limit 0.6); insertion 2.530 ns |
+| DR-8 | closed: signoff grid and ir PASS (pass-4), IR map in `runs/ir_map.png` |
 | DR-9 | closed: floorplan at 6 and 8 stations |
 
 Each row's case, fix and test are in doc/design_review.rst.
@@ -106,7 +107,7 @@ Each row's case, fix and test are in doc/design_review.rst.
 
 Open items are listed in `signoff/pending` with their reasons.
 
-Surviving mutants without a test (mutants check of run pass-3, default draw):
+Surviving mutants without a test (mutants check of runs pass-3 and pass-4, default draw):
 - Bank 4's clock-gate enable with reset_active inverted: the gate then opens outside reset too, which changes power only; no specified port behaviour or register differs, and sign-off's bench rules allow no reference into the design.
 - A gain gate's test enable stuck at 0: it acts only with scan_en at 1, which the bench holds at 0 in functional mode; the chain flush test would see it on a netlist, but it is not a bench run.
 - The ninth-pulse flag of the host decoder inverted: the first port difference comes 18,000 samples after a group start, which needs about 9 ms more simulated time, half the bench's run time again, over its 40 s budget. No bench run reaches pulse 4 of a group.
@@ -146,6 +147,6 @@ It also needs Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 with
 | `tests/cases/` | bench vectors, generated by `model/gen_vectors.py` |
 | `flow/` | constraints by mode and the Yosys and OpenROAD scripts, one a stage |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | the project's own checks (power ratio, bank enables, gated flops, utilisation, IR map) and the tap ROM generator |
+| `scripts/` | the project's own checks (power ratio, bank enables, gated flops, utilisation, IR map), the slack table of a sign-off report and the tap ROM generator |
 | `tests/flush/` | the scan chain flush test on a gate-level netlist |
 | `runs/` | run table, run records, layout pictures, the IR map and report excerpts |
