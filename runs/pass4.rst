@@ -84,6 +84,14 @@ The latest sinks are the ADC receiver's registers at 2.530 ns.
 Their clock path (read on pass-3's final database, whose tree pass-4 keeps) passes round 1's split buffer ``clock_split_18`` (0.100 ns), which the balance stage did not see, since the split came after it.
 Not fixed in this run.
 
+A what-if on pass-4's final database (``flow/clock_whatif.tcl``, slow corner, OpenRCX nominal; nothing written) made each of the 331 balance delay cells directly below a round-1 split buffer one delay step smaller::
+
+    as built                     earliest 1.898 latest 2.530 skew 0.632
+    one delay step less          earliest 1.898 latest 2.512 skew 0.614
+
+That alone does not close the skew: the next latest sinks (2.512 ns) lie on branches without a split.
+The early side is the banks' registers (1,128 sinks from 1.898 ns, latest 2.253 ns) and the chip-level sinks from 1.914 ns; delaying the bank branch as well is the next what-if.
+
 Sign-off run
 ------------
 
