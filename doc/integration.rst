@@ -181,6 +181,8 @@ Power
 -----
 
 Standard-cell power is total power less SRAM and pad power.
+Clock network power (``clock mW``) is the power of the instances that drive the final DEF's ``+ USE CLOCK`` nets, pads left out.
+It is part of standard-cell power; register clock pins are not counted.
 The activities are three bench runs: ``workload`` (all eight windows open while a re-alignment runs: full load), ``idle`` (no station assigned) and ``two`` (two stations in window).
 Figures below are from the final layout of run pass-4 (``make power-runs power-ratio``).
 The final figures come from the release run and will stand in its run record, section Power.

@@ -23,6 +23,8 @@ OPENROAD_PYTHON := $(OPENROAD) -python -no_init -no_splash -threads 1 -exit
 # One sign-off power run per bench run (signoff/cric.toml: [vars] load, and [power] workload = "test=$load").
 POWER_RUNS_DIR ?= build/signoff_power
 POWER_RUNS := workload idle two
+# The final DEF, whose + USE CLOCK nets name the clock network of the power ratio's clock column
+POWER_DEF ?= build/flow/6_final.def
 
 .PHONY: checks checks-test power-runs power-ratio bank-enable gated-flops utilisation ir-map def-layers floorplan-check floorplan-check-fault
 .PHONY: pin-list pin-check unit-map
@@ -42,7 +44,7 @@ power-run-%:
 	  $(SIGNOFF) run signoff/cric.toml --only $$checks -D load=$* --out $(POWER_RUNS_DIR)/$* -j $(POWER_RUN_JOBS)
 
 power-ratio:
-	$(PYTHON) scripts/power_ratio.py $(POWER_RUNS_DIR) --report $(CHECKS_BUILD)/power_ratio.rpt
+	$(PYTHON) scripts/power_ratio.py $(POWER_RUNS_DIR) --def $(POWER_DEF) --report $(CHECKS_BUILD)/power_ratio.rpt
 
 bank-enable:
 	$(PYTHON) scripts/bank_enable_check.py --runs $(POWER_RUNS) --out $(CHECKS_BUILD)/bank_enable \

@@ -11,11 +11,41 @@ HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 
 WINDOW = (1200772.8, 1237771.3)  # a load interval, ns
 RUN_NS = 1475765.967  # the bench run's length, ns
+CLOCK_SHARE = 0.25  # the clock buffer's and the clock gate's share of standard-cell power in write_run
+
+# Final DEF of write_run's instances. The clock pad drives the clock buffer, which drives the register,
+# one SRAM and the clock gate (connections over two lines); the gate drives another SRAM.
+# Names are escaped as the flow's DEF writes them.
+CLOCK_NETS = """\
+    - clk_core ( u_pad_clk p2c ) ( clkbuf_0_clk A ) + USE CLOCK ;
+    - clk_tree ( clkbuf_0_clk X ) ( u_core.a_reg CLK ) ( u_core.gen_station\\[0\\].u_bank.u_sram A_CLK )
+      ( u_core.gen_gate\\[0\\].u_cell CLK ) + USE CLOCK
+      + ROUTED Metal2 ( 1000 2000 ) ( * 3000 )
+      NEW Metal1 ( 1000 2000 ) Via1_XY ;
+    - clk_gated ( u_core.gen_station\\[1\\].u_bank.u_sram A_CLK ) ( u_core.gen_gate\\[0\\].u_cell GCLK )
+      + USE CLOCK ;
+"""
+SIGNAL_NETS = """\
+    - n_b ( u_core.a_reg D ) ( u_core.b Y ) + USE SIGNAL
+      + ROUTED Metal2 ( 1000 2000 ) ( * 3000 ) ;
+    - n_gate ( u_core.gen_gate\\[0\\].u_cell GATE ) ( u_core.b Y ) + USE SIGNAL ;
+"""
+
+
+def write_def(folder, nets=CLOCK_NETS + SIGNAL_NETS, section="NETS"):
+    """A final DEF with the given NETS section; section=None leaves the section out."""
+    body = f"{section} {nets.count('    - ')} ;\n{nets}END {section}\n" if section else ""
+    path = folder / "6_final.def"
+    path.write_text(f"VERSION 5.8 ;\nDESIGN cric_chip ;\nSPECIALNETS 0 ;\nEND SPECIALNETS\n{body}END DESIGN\n")
+    return path
 
 
 def write_run(folder, run, cells_w, sram_w=1e-3, pad_w=2e-3, named=None, status="pass", window=WINDOW):
-    """One run: a cell split over two instances, eight SRAMs, two pads and a bond pad."""
-    rows = [("u_core.a_reg", "sg13g2_dfrbpq_1", cells_w / 2), ("u_core.b", "sg13g2_nand2_1", cells_w / 2)]
+    """One run: a cell split over a register, a gate, a clock buffer and a clock gate, eight SRAMs, two pads
+    and a bond pad."""
+    rows = [("u_core.a_reg", "sg13g2_dfrbpq_1", cells_w / 2), ("u_core.b", "sg13g2_nand2_1", cells_w / 4),
+            ("clkbuf_0_clk", "sg13g2_buf_16", cells_w * CLOCK_SHARE / 2),
+            ("u_core.gen_gate[0].u_cell", "sg13g2_slgcp_1", cells_w * CLOCK_SHARE / 2)]
     rows += [(f"u_core.gen_station[{i}].u_bank.u_sram", SRAM, sram_w / 8) for i in range(8)]
     rows += [("u_pad_clk", "sg13g2_IOPadIn", pad_w / 2), ("u_pad_vdd_n0", "sg13g2_IOPadVdd", pad_w / 2),
              ("u_bond_clk", "bondpad_70x70", 0.0)]
@@ -34,8 +64,10 @@ def write_run(folder, run, cells_w, sram_w=1e-3, pad_w=2e-3, named=None, status=
     (folder / run / "report.json").write_text(json.dumps(report))
 
 
-def run_script(folder, *extra):
-    result = subprocess.run([sys.executable, str(SCRIPT), str(folder), *extra], capture_output=True, text=True)
+def run_script(folder, *extra, def_path=None):
+    def_path = def_path or write_def(folder)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder), "--def", str(def_path), *extra],
+                            capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
 
@@ -138,3 +170,71 @@ def test_interval_in_table(tmp_path):
     result = run_script(tmp_path)
     assert result.returncode == 0
     assert "1.20077e+06" in result.stdout and "36998.5" in result.stdout
+
+
+# CLOCK NETWORK
+CLOCK_COLUMN = 8  # run, from ns, to ns, length ns, total, SRAM, pad, cells mW, clock mW
+
+
+def write_three_runs(folder):
+    write_run(folder, "workload", 10e-3)
+    write_run(folder, "idle", 1.4e-3)
+    write_run(folder, "two", 3.4e-3)
+
+
+def test_clock_column(tmp_path):
+    print("CHECK clock mW is the clock buffer and the clock gate: a quarter of cells mW; the pad is left out")
+    write_three_runs(tmp_path)
+    result = run_script(tmp_path)
+    assert result.returncode == 0
+    lines = result.stdout.splitlines()
+    assert any(line.startswith("run ") and "cells mW   clock mW" in line for line in lines)
+    rows = [line.split() for line in lines if line.split()[:1] in (["workload"], ["idle"], ["two"])]
+    clock = {row[0]: float(row[CLOCK_COLUMN]) for row in rows}
+    print(clock)
+    assert clock == {"workload": 2.5, "idle": 0.35, "two": 0.85}
+    assert any("2 instances driving 2 of the 3 + USE CLOCK nets" in line for line in lines)
+    assert any("register clock pins not counted" in line for line in lines)
+
+
+def test_def_without_clock_net_fails(tmp_path):
+    print("CHECK a final DEF whose nets are all + USE SIGNAL fails")
+    write_three_runs(tmp_path)
+    result = run_script(tmp_path, def_path=write_def(tmp_path, nets=SIGNAL_NETS))
+    assert result.returncode != 0
+    assert "no net marked + USE CLOCK" in result.stdout
+
+
+def test_missing_def_fails(tmp_path):
+    print("CHECK a missing final DEF fails")
+    write_three_runs(tmp_path)
+    result = run_script(tmp_path, def_path=tmp_path / "none.def")
+    assert result.returncode != 0
+    assert "none.def: missing" in result.stdout
+
+
+def test_def_without_nets_section_fails(tmp_path):
+    print("CHECK a final DEF without a NETS section fails")
+    write_three_runs(tmp_path)
+    result = run_script(tmp_path, def_path=write_def(tmp_path, section=None))
+    assert result.returncode != 0
+    assert "no NETS section" in result.stdout
+
+
+def test_clock_driver_not_in_table_fails(tmp_path):
+    print("CHECK a clock-net driver of the DEF that no instance table holds fails")
+    write_three_runs(tmp_path)
+    nets = CLOCK_NETS + "    - clk_spare ( clkbuf_spare X ) ( u_core.a_reg CLK ) + USE CLOCK ;\n" + SIGNAL_NETS
+    result = run_script(tmp_path, def_path=write_def(tmp_path, nets=nets))
+    assert result.returncode != 0
+    assert "not in the table, first clkbuf_spare" in result.stdout
+
+
+def test_clock_net_without_driver_fails(tmp_path):
+    print("CHECK a clock net with no connection on X, Y, GCLK, Q or a pad's p2c fails")
+    write_three_runs(tmp_path)
+    loads_only = "    - clk_odd ( u_core.a_reg CLK ) ( u_core.gen_station\\[2\\].u_bank.u_sram A_CLK ) + USE CLOCK ;\n"
+    nets = CLOCK_NETS + loads_only + SIGNAL_NETS
+    result = run_script(tmp_path, def_path=write_def(tmp_path, nets=nets))
+    assert result.returncode != 0
+    assert "clock net clk_odd has 0 drivers" in result.stdout
