@@ -150,6 +150,30 @@ puts [lindex $lines end]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 lappend lines [slack_line "repair_timing -hold"]
 puts [lindex $lines end]
+
+# TEST-MODE HOLD
+# Shift and capture modes clock the host domain from clk through the test clock mux. The host FIFO's
+# Gray pointers then reach their synchronisers' first stage as clk-to-clk paths with no logic, between
+# two branches of the tree; func mode times them as a crossing with no hold check. On run pass-6 they
+# failed hold in both test modes at sign-off (-0.142 ns at slow, 5 endpoints). test_mode is set here as
+# those modes set it (scan_en is already free), hold is repaired once more, and func mode is restored.
+# Setup in this state is not judged: host-clock inputs read against clk are meaningless there.
+proc hold_line {tag} {
+  global setup_corner
+  return [format "%-22s %10s %10s %10.3f %10.3f" $tag - - \
+    [sta::worst_slack -min -scene fast_1p32V_m40C] [sta::worst_slack -min -scene $setup_corner]]
+}
+set_case_analysis 1 [get_ports test_mode]
+lappend lines [hold_line "test mode"]
+puts [lindex $lines end]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+lappend lines [hold_line "test mode, hold repair"]
+puts [lindex $lines end]
+report_checks -path_delay min -scenes $setup_corner -group_path_count 5 -format full_clock_expanded \
+  -digits 3 > $report_dir/${eco_name}_hold_test.rpt
+set_case_analysis 0 [get_ports test_mode]
+lappend lines [slack_line "func mode again"]
+puts [lindex $lines end]
 report_checks -path_delay max -scenes $setup_corner -group_path_count 5 -format full_clock_expanded \
   -fields {cap slew fanout} -digits 3 > $report_dir/${eco_name}_setup.rpt
 report_checks -path_delay min -scenes fast_1p32V_m40C -group_path_count 5 -format full_clock_expanded \
