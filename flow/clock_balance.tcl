@@ -21,9 +21,12 @@ foreach inst [$block getInsts] {
 }
 
 set balance_margin 0.15                        ;# ns below the latest sink: delay cells with their loads run longer than the table
-set balance_minimum 0.15                        ;# ns, the smallest delay worth a cell
+set balance_minimum 0.10                        ;# ns, the smallest delay worth a cell
 # Delays at the slow corner as placed with their loads: about 0.1 ns over the Liberty table at its lightest load.
-set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.30}
+# sg13g2_buf_2 is the finest step: with 0.30 ns the smallest, leaves up to 0.30 ns early got nothing, and on
+# run pass-6's final layout four resampler registers so left were the earliest sinks (skew 0.627 ns).
+# Its Liberty delay at the slow corner is 0.13 ns into 20 fF.
+set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.12}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -135,6 +138,33 @@ proc insert_delay {iterm delay prefix} {
   return [list $count $added]
 }
 
+# USEFUL SKEW
+# A branch whose registers launch the slowest paths, while the paths into them have slack to spare,
+# is balanced to a target earlier by a set advance; every driver and register below it keeps that
+# advance. The residual registers launch the refresh sum into each station's bus_din register: on run
+# pass-7 (sign-off's extraction after ECO round 1) those paths failed by up to 0.483 ns at 40 endpoints,
+# while the paths into the residual registers kept 1.38 ns. An advance of 0.30 ns took global route from -0.613 to -0.098 ns (trial-8a), but
+# left the residual registers 0.76 ns before the latest sink after the tree, over the specification's 0.6 ns
+# skew. With the finer delay step above, 0.20 ns gave -0.353 ns at global route and 0.389 ns of skew after
+# the tree (trial-8d); 0.25 ns is set.
+set launch_advance [dict create u_core.u_engine.u_residual_gate.u_cell_driver 0.25]
+proc advance_below {drivers} {
+  global launch_advance
+  set advance 0.0
+  foreach driver $drivers {
+    set name [$driver getName]
+    if {[dict exists $launch_advance $name]} {
+      set advance [expr {max($advance, [dict get $launch_advance $name])}]
+    }
+  }
+  return $advance
+}
+foreach name [dict keys $launch_advance] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "useful skew: no branch driver $name"
+  }
+}
+
 # BRANCHES, TOP DOWN
 set target [expr {$latest - $balance_margin}]
 set inserted {}
@@ -151,7 +181,8 @@ foreach entry $order {
       set upstream [expr {$upstream + [dict get $inserted $ancestor]}]
     }
   }
-  set room [expr {$target - [dict get $latest_below $driver] - $upstream}]
+  set advance [advance_below [concat [list $driver] $above]]
+  set room [expr {$target - $advance - [dict get $latest_below $driver] - $upstream}]
   set result {0 0.0}
   if {$room >= $balance_minimum} {
     set result [insert_delay [$driver findITerm A] $room [$driver getName]]
@@ -221,7 +252,7 @@ while {[llength $pending]} {
   }
   set driver [[driver_of $net] getInst]
   if {![llength $cells] && [is_clock_cell $driver] && [$driver getPlacementStatus] ne "FIRM"} {
-    set room [expr {$target - $worst}]
+    set room [expr {$target - [advance_below [drivers_above [lindex $sinks 0]]] - $worst}]
     if {$room >= $balance_minimum} {
       lassign [insert_delay [clock_input_of $driver] $room [$driver getName]_leaf] count added
       incr leaf_cells $count
@@ -231,7 +262,7 @@ while {[llength $pending]} {
   }
   foreach iterm $sinks {
     set arrival [pin_arrival $iterm]
-    set room [expr {$target - $arrival}]
+    set room [expr {$target - [advance_below [drivers_above $iterm]] - $arrival}]
     if {$room >= $balance_minimum} {
       set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
       lassign [insert_delay $iterm $room $name] count added
