@@ -53,3 +53,7 @@ pass-7,86d1297,route,8,,95924,2388.96,,,,,0,0 after detailed routing,,"86 antenn
 pass-7,86d1297,route_parasitics,8,,95924,2388.96,,-1.017,-71.40,-2.698,,not run,,"sign-off's extraction; first line of ECO round 1",607
 pass-7,86d1297,eco (repair),8,,95924,2388.96,,-0.555,-13.78,0.052,,not run,,"estimate after repair; two detailed routes (DRT-1231 once); nice 10",5515
 pass-7,86d1297,eco_parasitics,8,,95924,2388.96,,-0.483,-11.27,-0.167,,not run,,"sign-off's extraction of ECO round 1; first line of ECO round 2 (repair then -0.542 ns estimate)",575
+trial-8a,39124b5,grt,8,,95924,2388.96,,-0.098,-0.87,-0.119,,not run,,"pass-7's tree; residual branch advanced 0.30 ns, old delay steps; cts -0.331 ns; clock after the tree 3.804/0.761 ns; record runs/trial8.rst",915
+trial-8b,39124b5,grt,8,,95924,2388.96,,-0.437,-6.66,-0.033,,not run,,"pass-7's global placement; bus_din registers snapped onto their D drivers and advance 0.30 ns; place -0.315 ns (bank reset recovery); record runs/trial8.rst",859
+trial-8c,39124b5,grt,8,,95924,2388.96,,-0.652,-12.88,0.015,,not run,,"pass-7's global placement; bus_din snap alone; not kept; record runs/trial8.rst",720
+trial-8d,39124b5,grt,8,,95924,2388.96,,-0.353,-4.39,0.048,,not run,,"pass-7's tree; advance 0.20 ns, finer delay step (buf_2); cts -0.016 ns; clock after the tree 3.813/0.389 ns; record runs/trial8.rst",686
