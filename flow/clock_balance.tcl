@@ -3,6 +3,15 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $build_dir/4_1_tree.odb
 read_kit 0
 set_flow_rc
+# CLOCK WIRES
+# The platform's clock wire resistance (2.49 ohm/um) is 1.6 to 3.9 times that of the Metal3 to Metal5 tracks that clock
+# nets are routed on. On pass-7's final database, slow corner, the clock report read 3.802/0.439 ns (insertion/
+# skew) with it, 3.626/0.537 ns with Metal4's RC, 3.446/0.619 ns with Metal5's, against 3.641/0.585 ns on
+# sign-off's extraction. There the latest sink (3.641 ns) sat behind 0.745 ns of balance delay cells: the
+# platform's RC made wire-heavy branches look late, and the others were delayed to match them.
+# The balance reads Metal4's RC.
+set clock_wire_layer Metal4
+set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # BRANCH BALANCING
