@@ -57,3 +57,8 @@ trial-8a,39124b5,grt,8,,95924,2388.96,,-0.098,-0.87,-0.119,,not run,,"pass-7's t
 trial-8b,39124b5,grt,8,,95924,2388.96,,-0.437,-6.66,-0.033,,not run,,"pass-7's global placement; bus_din registers snapped onto their D drivers and advance 0.30 ns; place -0.315 ns (bank reset recovery); record runs/trial8.rst",859
 trial-8c,39124b5,grt,8,,95924,2388.96,,-0.652,-12.88,0.015,,not run,,"pass-7's global placement; bus_din snap alone; not kept; record runs/trial8.rst",720
 trial-8d,39124b5,grt,8,,95924,2388.96,,-0.353,-4.39,0.048,,not run,,"pass-7's tree; advance 0.20 ns, finer delay step (buf_2); cts -0.016 ns; clock after the tree 3.813/0.389 ns; record runs/trial8.rst",686
+trial-8e,f7bf300,grt,8,109903,95855,2388.96,48.1,-0.318,-5.94,0.019,,not run,1545678,"RTL change uncommitted: one residual copy per refresh lane; place -0.192 ns; not kept; nice 8 beside four jobs; record runs/trial8.rst",2741
+trial-8f,fec35de,grt,8,,95924,2388.96,,-0.198,-1.51,-0.018,,not run,,"pass-7's tree; balance on Metal4's clock wire RC; cts -0.228 ns; clock after the tree on Metal4 RC 3.468/0.443 ns; continued as pass-9; record runs/trial8.rst",821
+pass-8,f7bf300,grt,8,,95924,2388.96,,-0.394,-3.60,-0.033,0,not run,,"synthesis to tree from pass-7 by content stamp; residual branch 0.25 ns early, finer balance step; record runs/pass8.rst",757
+pass-8,f7bf300,route_parasitics,8,,95924,2388.96,,-0.837,-56.17,-2.825,,not run,,"sign-off's extraction of the routed database (route stage 2282 s, 90 antenna nets left)",626
+pass-8,f7bf300,eco (repair),8,,95924,2388.96,,-0.378,-3.67,0.052,,not run,,"estimate after repair; stopped during the round's detailed route (DRT-1231 three times); superseded by pass-9",
