@@ -21,7 +21,7 @@ Results
      - 3.880 ns, 3.730 ns
      - 3.880 ns, 3.730 ns
    * - balance: leaf delay cells
-     - 1,299
+     - 1,292
      - 2,172
    * - cts: WNS, TNS
      - -0.107 ns, -0.63 ns
