@@ -30,7 +30,7 @@ Supplies and pads
 * Every core supply pad joins the core ring on TopMetal1 and TopMetal2.
 * The IO supply pads feed the pad ring by abutment.
 * Signal pads: 22 ``sg13g2_IOPadIn`` and 16 ``sg13g2_IOPadOut16mA``.
-* Every pad has a 70 um x 70 um bond pad, 140 um inside the die edge. The die is 3,114.72 um square at the pass-5 outline.
+* Every pad has a 70 um x 70 um bond pad, 140 um inside the die edge. The die is 3,114.72 um square (the outline of runs pass-5 to pass-9).
 * The pad order of each side is in the specification, Floorplan, Pad order.
 * Static IR drop on the core grid is budgeted at 1.6% at full load (P-5). The chip is one level, so the whole budget is the chip's.
 
@@ -67,7 +67,7 @@ Clocks and their sources
      - func
 
 * The chip's timing is closed with 0.25 ns setup and 0.05 ns hold uncertainty on every clock, and 5% OCV derates.
-* ``clk`` insertion from its pad pin to the registers is 1.090 to 2.530 ns over the corners on the final layout of run pass-4 (OpenRCX nominal). The limit is 3.5 ns (P-6).
+* ``clk`` insertion from its pad pin to the latest register is 1.583 ns (fast), 2.334 ns (typical) and 3.641 ns (slow) on the final layout of run pass-7, sign-off's extraction (``make clock_final``). The limit is 3.5 ns (P-6); the slow corner misses it. Skew is 0.251, 0.374 and 0.585 ns against 0.6 ns.
 * Ports on ``adc_sclk`` and ``olink_clk`` are budgeted against those clocks at the pins, as the ADCs and the output receiver see them.
 * The host link crosses into the core through a Gray-pointer FIFO. No phase relation between ``host_clk`` and ``clk`` is needed.
 
@@ -125,8 +125,8 @@ Board loads and port budgets
      - asynchronous; ``test_mode`` is static
      - PB-7
 
-* Sign-off's port budget and slack checks pass on the final layout of run pass-4 in every mode and corner but func setup at the slow corner, which misses by 0.093 ns inside the core (``signoff/pending``, cric:slack).
-* The Liberty model of the pass-4 final database gives ``olink_dat[0]`` a clock-to-output delay of 10.888 ns at the slow corner and 4.628 ns at the fast corner, at 10 pF.
+* Sign-off's port budget and slack checks pass on the final layout of run pass-7 in every mode and corner but func setup at the slow corner, which misses by 0.453 ns inside the core, at 64 endpoints (``signoff/pending``, cric:slack). Hold passes in every mode and corner.
+* The Liberty models of the pass-7 final database give ``olink_dat[0]`` a clock-to-output delay of 10.978 ns (slow), 6.838 ns (typical) and 4.689 ns (fast), at 10 pF (``build/flow/reports/views_liberty.rpt``).
 
 Test mode and the scan procedure
 --------------------------------
@@ -157,7 +157,7 @@ In test mode the two reset synchronisers are bypassed, so ``rst_n`` resets every
 
 Four chains run from ``scan_in[c]`` to ``scan_out[c]``.
 They are stitched by placement.
-Runs pass-1 to pass-4 have 2,216, 2,216, 2,216 and 2,215 flops, and 132 lockup latches where a chain changes clock branch.
+Runs pass-1 to pass-4 have 2,216, 2,216, 2,216 and 2,215 flops a chain; runs pass-6 and pass-7 have 2,242. Each build has 132 lockup latches where a chain changes clock branch.
 The chain list of a build is written by the scan stage (``build/flow/reports/scan_chains.txt``).
 The SRAM contents are on no chain.
 
@@ -166,7 +166,7 @@ Procedure:
 1. Hold ``rst_n`` at 1 and ``test_mode`` at 1.
 2. Set ``scan_en`` to 1 and run ``clk`` at 50 ns.
 3. Drive ``scan_in[3:0]`` 0 to 10 ns after each ``clk`` rise. Strobe ``scan_out[3:0]`` at least 10 ns before the next rise.
-4. Shift for the longest chain, 2,216 cycles in runs pass-1 to pass-4.
+4. Shift for the longest chain, 2,242 cycles in runs pass-6 and pass-7.
 5. Set ``scan_en`` to 0 and give the capture cycles at 50 ns.
 6. Set ``scan_en`` to 1 and shift the captured state out while the next pattern shifts in.
 
@@ -174,7 +174,7 @@ Procedure:
 Functional inputs and outputs carry no data during shift.
 The chain flush test (``make flush``) shifts a pseudo-random sequence through all four chains at once on a gate-level netlist.
 It runs from zeros, ones and a random power-up state, and fails on a broken chain.
-It passes on the final netlist of run pass-4.
+It passes on the final netlists of runs pass-6 and pass-7.
 The project delivers no stuck-at pattern set.
 
 Power
@@ -184,8 +184,7 @@ Standard-cell power is total power less SRAM and pad power.
 Clock network power (``clock mW``) is the power of the instances that drive the final DEF's ``+ USE CLOCK`` nets, pads left out.
 It is part of standard-cell power; register clock pins are not counted.
 The activities are three bench runs: ``workload`` (all eight windows open while a re-alignment runs: full load), ``idle`` (no station assigned) and ``two`` (two stations in window).
-Figures below are from the final layout of run pass-4 (``make power-runs power-ratio``).
-The final figures come from the release run and will stand in its run record, section Power.
+Figures below are from the final layout of run pass-7 (``make power-runs power-ratio``; the clock column by ``scripts/power_ratio.py`` of commit ``fe1dbff`` on the same power runs, ``runs/pass7/power_ratio.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -194,41 +193,43 @@ The final figures come from the release run and will stand in its run record, se
      - Interval
      - Total
      - Standard cells
+     - of which clock network
      - SRAM
      - Pads
      - Standard cells over full load
      - Limit
-     - Run
    * - ``workload``
      - 1.200773 to 1.237771 ms
-     - 74.36 mW
-     - 51.71 mW
-     - 0.58 mW
-     - 22.08 mW
+     - 67.129 mW
+     - 49.650 mW
+     - 16.995 mW
+     - 0.575 mW
+     - 16.904 mW
      - 100%
-     - 
-     - pass-4
+     -
    * - ``idle``
      - 0.00132 to 0.48030 ms
-     - 17.97 mW
-     - 3.43 mW
+     - 18.010 mW
+     - 3.472 mW
+     - 1.446 mW
      - 0.003 mW
-     - 14.54 mW
-     - 6.6%
+     - 14.535 mW
+     - 7.0%
      - 15% (P-3)
-     - pass-4
    * - ``two``
      - 1.06578 to 1.30677 ms
-     - 29.25 mW
-     - 13.87 mW
+     - 28.969 mW
+     - 13.373 mW
+     - 5.377 mW
      - 0.049 mW
-     - 15.33 mW
-     - 26.8%
+     - 15.547 mW
+     - 26.9%
      - 35% (P-4)
-     - pass-4
 
-* Static IR drop at full load, run pass-4: VDD 5.31 mV (0.442%), VSS 5.01 mV (0.417%) against 1.6%.
-* Bank enables, run pass-4: no bank is enabled outside its window or re-alignment, and the unassigned banks show no enabled cycle (BANK ENABLE PASS).
+* Static IR drop: the budget is 2% at 1.25 times full load; the drop scales with current, so at full load it is 2% / 1.25 = 1.6% (P-5).
+* Static IR drop at full load, run pass-7 (sign-off's ir check, the workload run's activity): VDD 5.40 mV (0.45%), VSS 4.86 mV (0.41%), against 1.6%; map ``runs/pass7/ir_map.png``.
+* Bank enables, run pass-7: no bank is enabled outside its window or re-alignment, and the unassigned banks show no enabled cycle (BANK ENABLE PASS).
+* Flops behind clock gates, final netlist of run pass-7: 8,886 of 8,981 (98.9%); 95 behind no gate, 817 behind one (chip level), 8,069 behind two (chip, then unit or station level); the 8 SRAM clocks behind two (``make gated-flops``).
 
 Hand-off views
 --------------
