@@ -88,4 +88,66 @@ Round 1 took 91 min 55 s (two detailed routes, DRT-1231 once) at nice 10; sign-o
 
 * On sign-off's extraction round 1 brought pass-7 to -0.483 ns, TNS -11.27 ns (pass-6 at the same point: -3.087 ns, TNS -82.01 ns).
 * Both repairs make the worst slack worse on the estimate (-0.483 to -0.542 ns), as in pass-5 and pass-6: the changed nets are estimated from placement.
-* Round 2's routing was running at the last commit of the session.
+* Round 2's detailed routing was stopped with the session.
+
+Resumption
+----------
+
+The run was resumed at 05:31 UTC on 2026-12-25 with ``make signoff`` in the same build folder, in a checkout of ``39124b5``.
+The commits from ``86d1297`` to ``39124b5`` change ``test.mk`` (the ``signoff`` target), records and documents; no stage's inputs.
+``make`` found every stage through ECO round 1 unchanged by content stamp and started at ECO round 2.
+The sign-off run was stopped once more at 09:08 UTC, during LVS, with the processes of the session's shell; ``make signoff-record`` ran it again from 09:12 UTC.
+
+ECO round 2 and the final layout
+--------------------------------
+
+* Round 2 took 107 min 52 s (``runs/pass7/eco2.rpt``): repair as above (estimate -0.542 ns), one DRT-1231 retry, then antenna rounds of 26, 1 and 0 nets, four detailed routes in all; 136 cells new, resized or moved, 131 nets rerouted.
+* Final database 164 s, GDS merge 22 s, seal ring 40 s, fill 1,074 s, sign-off's final extraction 536 s.
+* Flow stages from synthesis to the final extraction: 22,797 s (6 h 20 min), at nice 10 and beside other runs (``runs/pass7/stage_times.csv``).
+
+Own checks on the final layout
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock, slow (sign-off's extraction)
+     - insertion 3.641 ns (over 3.5 ns), skew 0.585 ns: CLOCK FAIL
+   * - clock, typical
+     - 2.334 ns, 0.374 ns: PASS
+   * - clock, fast
+     - 1.583 ns, 0.251 ns: PASS
+   * - chain flush
+     - four chains of 2,242 flops, zeros, ones and a random state: FLUSH PASS
+   * - gated flops
+     - 98.9% of 8,981, two gates at most: PASS
+   * - DEF layers
+     - 118,458 signal nets, none above Metal5: PASS
+   * - utilisation
+     - 51.8% final, 48.0% placed: PASS
+   * - bank enables
+     - runs workload, idle, two: PASS
+   * - power ratios
+     - idle 7.0%, two 26.9% of full load (49.650 mW): PASS
+   * - pin check
+     - 59 pads match the final DEF: PASS
+   * - views
+     - built; Liberty check PASS; ``olink_dat[0]`` clock-to-output 10.978/6.838/4.689 ns slow/typical/fast at 10 pF
+
+* The latest sink at the slow corner, ``gen_station[3].station_operand[8]``, sits behind 0.745 ns of balance delay cells (``runs/trial8.rst``, trial-8f).
+* Power by run, with the clock network's part: ``runs/pass7/power_ratio.rpt``.
+
+Sign-off run
+------------
+
+``make signoff-record`` (``signoff run signoff/cric.toml --record -j 8``), 09:09 to 10:53 UTC, 6,210 s, beside pass-9's route and ECO round 1.
+Verdict: **SIGNOFF OPEN**, 28 checks pass; routing and slack open (check lines: ``runs/pass7/signoff_run.txt``; figures: ``runs/signoff.csv``).
+
+* slack: 56 of 57 items pass. Setup, func, slow corner: -0.453 ns at 64 of 18,818 endpoints, TNS -9.10 ns, worst ``residual[61]`` to ``bus_din[263]``. Every hold item passes, in func, shift and capture at every corner.
+* routing: 5 of 6 items pass; top_layer counts the 38 bond pads' TopMetal2 pins (pending row cric:routing:top_layer, a tool row). The own DEF layer check passes.
+* drc 3 of 3 (main rules and density), lvs 24 of 24, antenna, grid, ir (VDD 5.40 mV, 0.45%; VSS 4.86 mV, 0.41%), electrical 28 of 28, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7, mutants 2 of 2, bench 16 of 16: PASS.
+* Own checks: the clock report fails insertion at the slow corner (3.641 ns); the others pass (above).
+* Not a release: setup and clock insertion miss, and the wall time from start to verdict is over 6.5 h (flow stages 6 h 20 min at nice 10, then 1 h 44 min of sign-off, with a stop between).
+

@@ -62,3 +62,9 @@ trial-8f,fec35de,grt,8,,95924,2388.96,,-0.198,-1.51,-0.018,,not run,,"pass-7's t
 pass-8,f7bf300,grt,8,,95924,2388.96,,-0.394,-3.60,-0.033,0,not run,,"synthesis to tree from pass-7 by content stamp; residual branch 0.25 ns early, finer balance step; record runs/pass8.rst",757
 pass-8,f7bf300,route_parasitics,8,,95924,2388.96,,-0.837,-56.17,-2.825,,not run,,"sign-off's extraction of the routed database (route stage 2282 s, 90 antenna nets left)",626
 pass-8,f7bf300,eco (repair),8,,95924,2388.96,,-0.378,-3.67,0.052,,not run,,"estimate after repair; stopped during the round's detailed route (DRT-1231 three times); superseded by pass-9",
+pass-7,86d1297,eco2,8,,95924,2388.96,,-0.542,-10.53,0.052,,not run,,"estimate after repair; resumed at 39124b5; DRT-1231 once; antenna rounds 26, 1, 0",6472
+pass-7,86d1297,fill,8,,95924,2388.96,,,,,,,,"final 164 s, merge 22 s, seal ring 40 s, fill 1074 s",1074
+pass-7,86d1297,final_parasitics,8,119189,95924,2388.96,51.8,,,,,,1755815,"sign-off's extraction of the final database; clock final slow 3.641/0.585 ns (insertion over), typ 2.334/0.374, fast 1.583/0.251",536
+pass-7,39124b5,signoff,8,119189,95924,2388.96,51.8,-0.453,-9.10,met,0,PASS,1755815,"SIGNOFF OPEN: 28 pass; routing (tool row) and slack open; 64 setup endpoints; lvs 24/24; record runs/pass7.rst",6210
+pass-9,fec35de,route_parasitics,8,,95924,2388.96,,-0.940,-56.28,-2.654,,not run,,"build continues trial-8f; route 3177 s, 76 antenna nets left; record runs/pass9.rst",604
+pass-9,fec35de,eco (repair),8,,95924,2388.96,,-0.216,-2.09,0.051,,not run,,"estimate after repair; test-mode hold repair +0.032 to +0.051 ns; detailed route running at the record's commit",
