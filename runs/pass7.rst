@@ -88,7 +88,7 @@ Round 1 took 91 min 55 s (two detailed routes, DRT-1231 once) at nice 10; sign-o
 
 * On sign-off's extraction round 1 brought pass-7 to -0.483 ns, TNS -11.27 ns (pass-6 at the same point: -3.087 ns, TNS -82.01 ns).
 * Both repairs make the worst slack worse on the estimate (-0.483 to -0.542 ns), as in pass-5 and pass-6: the changed nets are estimated from placement.
-* Round 2's detailed routing was stopped with the session.
+* Round 2's detailed routing was stopped with the other jobs of the machine.
 
 Resumption
 ----------
@@ -96,7 +96,7 @@ Resumption
 The run was resumed at 05:31 UTC on 2026-12-25 with ``make signoff`` in the same build folder, in a checkout of ``39124b5``.
 The commits from ``86d1297`` to ``39124b5`` change ``test.mk`` (the ``signoff`` target), records and documents; no stage's inputs.
 ``make`` found every stage through ECO round 1 unchanged by content stamp and started at ECO round 2.
-The sign-off run was stopped once more at 09:08 UTC, during LVS, with the processes of the session's shell; ``make signoff-record`` ran it again from 09:12 UTC.
+The sign-off run was stopped once more at 09:08 UTC, during LVS, with the machine's other jobs; ``make signoff-record`` ran it again from 09:12 UTC.
 
 ECO round 2 and the final layout
 --------------------------------

@@ -60,7 +60,7 @@ No release has been made and no commit is tagged.
 - Clock insertion at the slow corner, 3.641 ns (pass-7): the balance stage read the platform's clock wire RC and delayed most branches to match wire-heavy ones. Commit `fec35de` balances on Metal4's RC, whose insertion read within 0.02 ns of sign-off's extraction on pass-7's final database. Pending row clock_skew, DR-7.
 - Run time of `make signoff` over 6.5 h: the two ECO rounds took 92 min and 108 min in pass-7, each detailed route restarting from about 40,000 violations, DRT-1231 once a round and up to two antenna reroutes.
 - Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row); the own DEF layer check stands in.
-- DRC extra rules: no verdict on any layout (`make drc-extra`). A run on pass-6's GDS, one core, started at 06:59 UTC on 2026-12-25 and was stopped at 09:08 UTC with the session's other jobs, before a verdict.
+- DRC extra rules: no verdict on any layout (`make drc-extra`). A run on pass-6's GDS, one core, started at 06:59 UTC on 2026-12-25 and was stopped at 09:08 UTC, before a verdict.
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
 - Global placement pulls the tie cells of the four turned SRAMs along their pin edges (pass-5); cause not found.
 
