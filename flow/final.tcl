@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_5_hold.odb
 read_kit 0
 set block [ord::get_db_block]
 

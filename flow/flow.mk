@@ -45,13 +45,18 @@ ECO2_SPEF := $(foreach corner,$(CORNER_NAMES),$(ECO2_PARASITICS)/parasitics/$(co
 ECO2_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(ECO2_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl \
   $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/weak_drivers.tcl \
   $(FLOW_DIR)/cric_func.sdc
+# The hold stage repairs hold on sign-off's extraction of the second round's database.
+HOLD_PARASITICS := $(FLOW_BUILD)/hold_parasitics
+HOLD_SPEF := $(foreach corner,$(CORNER_NAMES),$(HOLD_PARASITICS)/parasitics/$(corner).spef)
+HOLD_INPUTS := $(FLOW_BUILD)/5_4_eco.odb $(HOLD_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl \
+  $(FLOW_DIR)/hold_eco.tcl $(FLOW_DIR)/cric_func.sdc
 # The final clock report reads sign-off's extraction of the final database, one SPEF a corner.
 FINAL_PARASITICS := $(FLOW_BUILD)/final_parasitics
 FINAL_SPEF := $(foreach corner,$(CORNER_NAMES),$(FINAL_PARASITICS)/parasitics/$(corner).spef)
-FINAL_INPUTS := $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
+FINAL_INPUTS := $(FLOW_BUILD)/5_5_hold.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
 CLOCK_REPORT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/cric_shift.sdc
 
-.PHONY: synth floorplan global_place place scan cts global_route route eco eco2 final clock_cts clock_final clean FORCE
+.PHONY: synth floorplan global_place place scan cts global_route route eco eco2 hold final clock_cts clock_final clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 global_place: $(FLOW_BUILD)/3_1_global_place.odb
@@ -62,6 +67,7 @@ global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 eco2: $(FLOW_BUILD)/5_4_eco.odb
+hold: $(FLOW_BUILD)/5_5_hold.odb
 final: $(FLOW_BUILD)/6_final.odb
 clock_cts: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_cts_$(corner).rpt)
 clock_final: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_final_$(corner).rpt)
@@ -117,6 +123,12 @@ $(FLOW_BUILD)/eco_parasitics.inputs: $(FLOW_BUILD)/5_3_eco.odb FORCE
 
 $(FLOW_BUILD)/eco2.inputs: $(ECO2_INPUTS) FORCE
 	$(call stamp,$(ECO2_INPUTS))
+
+$(FLOW_BUILD)/hold_parasitics.inputs: $(FLOW_BUILD)/5_4_eco.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_4_eco.odb)
+
+$(FLOW_BUILD)/hold.inputs: $(HOLD_INPUTS) FORCE
+	$(call stamp,$(HOLD_INPUTS))
 
 $(FLOW_BUILD)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
@@ -193,6 +205,9 @@ $(ROUTE_SPEF) &: $(FLOW_BUILD)/route_parasitics.inputs
 $(ECO2_SPEF) &: $(FLOW_BUILD)/eco_parasitics.inputs
 	$(call signoff_spef,5_3_eco,$(ECO2_PARASITICS),$(ECO2_SPEF),4)
 
+$(HOLD_SPEF) &: $(FLOW_BUILD)/hold_parasitics.inputs
+	$(call signoff_spef,5_4_eco,$(HOLD_PARASITICS),$(HOLD_SPEF),4)
+
 $(FINAL_SPEF) &: $(FLOW_BUILD)/final_parasitics.inputs
 	$(call signoff_spef,6_final,$(FINAL_PARASITICS),$(FINAL_SPEF),4)
 
@@ -205,6 +220,9 @@ $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/eco2.inputs
 	ECO_INPUT=$(FLOW_BUILD)/5_3_eco.odb ECO_OUTPUT=$(FLOW_BUILD)/5_4_eco.odb \
 	  ECO_PARASITICS=$(ECO2_PARASITICS)/parasitics \
 	  $(TIMED) 5_4_eco $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1
+
+$(FLOW_BUILD)/5_5_hold.odb: $(FLOW_BUILD)/hold.inputs
+	$(TIMED) 5_5_hold $(OPENROAD) -no_init -exit $(FLOW_DIR)/hold_eco.tcl > $(FLOW_BUILD)/logs/5_5_hold.log 2>&1
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(TIMED) 6_final $(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1
