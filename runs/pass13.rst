@@ -120,3 +120,12 @@ Hold miss: a trial after the run
 * ECO round 2 of pass-12 repaired hold from the scan inputs in its func session with ``test_mode`` set; its worst test-mode hold estimate was +0.035 ns (``u_host_rx.u_rptr_sync.stage1[1]_reg/D``), and it did not list ``scan_in[2]`` to ``gen_station[2].u_bank.sram_din[23]_reg/SCD`` as failing.
 * Dry run of the same round (same inputs, 16:48 UTC) with the scan inputs' minimum input delay lowered by 0.1 ns for the test-mode repair: that path then read +0.002 ns at the fast corner, so the round had estimated it near +0.10 ns, where sign-off read -0.032 ns on the final layout.
 * In that dry run the repair reported 2 endpoints under the 0.05 ns margin, inserted no buffer, and the worst test-mode hold read +0.051 ns afterwards. The repair's outcome on that path is not understood; the change was not kept.
+
+Sign-off run alone (probe-13f)
+------------------------------
+
+* ``signoff run signoff/cric.toml -j 8 --out build/so_full14`` in the pass-13 checkout (``a7dbfc5``) on pass-13's final database, with no other job of the project beside it until 19:42 UTC and the hold stage trial (pass-14a, 4 to 10 threads) from then; 19:30 to 20:50 UTC, 4,784 s.
+* Verdict: SIGNOFF OPEN, 29 checks pass; open: routing (top_layer, the tool row), slack (hold shift and capture, fast, -0.031847 ns at ``scan_in[2]`` to ``gen_station[2].u_bank.sram_din[23]_reg/SCD``, 1 of 18,815 endpoints).
+* rtl: PASS, 7 of 7 (303 of 29,359 compare points on 20,000 random cycles), finished at 2,213 s. mutants 2 of 2, drc 3 of 3, lvs 24 of 24, the other checks as in the pass-13 run.
+* In pass-13's failing run the rtl check's folder holds a second RTL reading, ``read_slang-optimised`` (16:50 UTC), and an ABC run (17:15 UTC) whose log and counterexample file are empty, on an AIG of 1,347,535 bytes with a conflict limit of 5,000. The passing run has neither: one reading, an AIG of 248,753 bytes, a limit of 3,000 and a log. Why the check took the second path is not traced; it is the tool's own choice.
+* ``make signoff`` now runs the sign-off run alone, and the own checks and views after it (``22e0a70``).

@@ -85,3 +85,5 @@ probe-13b,a7dbfc5,rtl (5_3_eco),8,,95924,2388.96,,,,,,not run,,"signoff --only r
 probe-13c,a7dbfc5,rtl (5_4_eco),8,,95924,2388.96,,,,,,not run,,"signoff --only rtl alone on pass-12's ECO round 2 database (names prefixed): PASS 7 of 7",526
 probe-13d,a7dbfc5,rtl (6_final),8,119985,95924,2388.96,51.9,,,,,not run,1759640,"signoff --only rtl alone on pass-13's final database: PASS 7 of 7 (9,043 registers, 8,740 proved); the full sign-off run on the same netlist failed",514
 probe-13e,a7dbfc5,rtl+mutants (6_final),8,119985,95924,2388.96,51.9,,,,,not run,1759640,"signoff --only rtl,mutants -j 8 on pass-13's final database: both PASS (rtl 7 of 7, 551 s)",551
+probe-13f,a7dbfc5,signoff (6_final),8,119985,95924,2388.96,51.9,0.030,0.00,-0.032,0,PASS,1759640,"full sign-off run alone on pass-13's final database: SIGNOFF OPEN, 29 pass; rtl PASS 7 of 7; slack (hold -0.032 ns at scan_in[2]) and routing (tool row) open; record runs/pass13.rst",4784
+pass-14a,61a55bc,5_5_hold,8,,95924,2388.96,,0.030,,0.050,,0,,"hold stage trial on pass-12's ECO round 2 database with sign-off's extraction of it (report label edit made after): 2 hold buffers, 16 cells changed, 36 nets routed, 0 violations, 0 antenna nets; hold fast -0.032 to +0.050 ns (estimate), 19 endpoints under 0.05 ns to 0; setup +0.030 ns unchanged",1302
