@@ -87,3 +87,7 @@ probe-13d,a7dbfc5,rtl (6_final),8,119985,95924,2388.96,51.9,,,,,not run,1759640,
 probe-13e,a7dbfc5,rtl+mutants (6_final),8,119985,95924,2388.96,51.9,,,,,not run,1759640,"signoff --only rtl,mutants -j 8 on pass-13's final database: both PASS (rtl 7 of 7, 551 s)",551
 probe-13f,a7dbfc5,signoff (6_final),8,119985,95924,2388.96,51.9,0.030,0.00,-0.032,0,PASS,1759640,"full sign-off run alone on pass-13's final database: SIGNOFF OPEN, 29 pass; rtl PASS 7 of 7; slack (hold -0.032 ns at scan_in[2]) and routing (tool row) open; record runs/pass13.rst",4784
 pass-14a,61a55bc,5_5_hold,8,,95924,2388.96,,0.030,,0.050,,0,,"hold stage trial on pass-12's ECO round 2 database with sign-off's extraction of it (report label edit made after): 2 hold buffers, 16 cells changed, 36 nets routed, 0 violations, 0 antenna nets; hold fast -0.032 to +0.050 ns (estimate), 19 endpoints under 0.05 ns to 0; setup +0.030 ns unchanged",1302
+hold-parasitics,61a55bc,hold_parasitics,8,,95924,2388.96,,,,,,,,"sign-off's extraction of pass-12's ECO round 2 database by the rule's command (signoff --only parasitics -D database=5_4_eco -j 4), run by hand before the rule was committed: PASS 3 of 3",444
+pass-14,61a55bc,5_5_hold,8,,95924,2388.96,,0.030,,0.050,,0,,"hold stage in make signoff: 2 hold buffers, 16 cells changed, 36 nets routed, 0 violations, 0 antenna nets; hold fast -0.032 to +0.050 ns (estimate); same figures as pass-14a",1168
+pass-14,22e0a70,final_parasitics,8,120002,95924,2388.96,51.9,,,,,,1759906,"final extraction PASS; clock final slow 3.499/0.450 ns, typ 2.283/0.331, fast 1.577/0.255 (PASS); own checks PASS; power ratios 7.0%/26.9%",515
+pass-14,e769b17,signoff,8,120002,95924,2388.96,51.9,0.030,0.00,0.023,0,PASS,1759906,"SIGNOFF OPEN: 29 pass; open only routing (top_layer tool row); slack 57 of 57; rtl 7 of 7; drc 3/3; lvs 24/24; run alone; record runs/pass14.rst",4453

@@ -5,70 +5,78 @@ It sits between four serial ADCs and the timing processor that tracks weak stati
 For up to eight strong stations it keeps an adaptive replica of each station's pulse in its own 512x64 SRAM, aligns it to the station's group repetition interval and phase code, and subtracts it from every channel at 2 MS/s.
 The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
-<img src="runs/pass13/final.png" alt="Final layout of run pass-13" width="320">
+<img src="runs/pass14/final.png" alt="Final layout of run pass-14" width="320">
 
 ## Status
 
 The design is not signed off.
-Run pass-13's sign-off run ended SIGNOFF FAIL: 27 checks pass; rtl fails (896 of 8,990 registers not matched to the RTL; the same check alone on the same database passes); slack (hold -0.032 ns at one scan input) and routing (a tool row) are open. No release has been made.
+Run pass-14's sign-off run ended SIGNOFF OPEN: 29 checks pass, and the one open check is routing, whose failing item (top_layer) stands under a tool row of the pending list (below). Only SIGNOFF PASS signs the design off.
+Release v1.0 is tagged on `e769b17`, the commit of that run (section Release).
 
-- Run pass-13 is the latest run: `make signoff` in a clean checkout of `a7dbfc5`, on a build whose earlier stages were made by the same stage inputs in runs pass-7 (synthesis to the tree), pass-9 (balance to detailed route) and pass-12 (ECO rounds); the stage history is in `runs/pass13.rst`.
+- Run pass-14 is the latest run: `make signoff` in a clean checkout of `e769b17`, on a build whose earlier stages were made by the same stage inputs in runs pass-7 (synthesis to the tree), pass-9 (balance to detailed route) and pass-12 (ECO rounds); the stage history is in `runs/pass14.rst`.
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func, slow corner, 5% OCV, 0.25 ns uncertainty | slack 0 at 8.333 ns | +0.030 ns (sign-off) | pass-13, `a7dbfc5` |
-| setup, other modes and corners | slack 0 | met (sign-off) | pass-13 |
-| hold, every mode and corner, 0.05 ns uncertainty | slack 0 | func met at every corner; shift and capture at the fast corner -0.032 ns at one endpoint (`scan_in[2]`), met at the other corners (sign-off) | pass-13 |
-| clock insertion, clk pad to every sink, every corner | 3.5 ns | slow 3.499 ns, typical 2.283 ns, fast 1.577 ns (`make clock_final`, sign-off's extraction) | pass-13 |
-| clock skew, every corner | 0.6 ns | slow 0.450 ns, typical 0.331 ns, fast 0.255 ns | pass-13 |
-| port budgets, board loads 10 pF | as specified | clocks, sdc, constrained, exceptions, electrical PASS (sign-off) | pass-13 |
-| throughput, eight windows open | at most 60 cycles a sample | 57 (bench `workload`) | pass-13 |
-| utilisation of the core, final | 50 to 54% | 51.9% (48.0% placed) | pass-13 |
-| die area | 9.33 to 9.91 mm2 | 9.70 mm2 (3,114.72 um square) | pass-13 |
-| signal wiring | Metal1 to Metal5 | 119,445 signal nets, none above Metal5 (`make def-layers`) | pass-13 |
-| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 (sign-off) | pass-13 |
-| DRC extra rules | clean | drc 3 of 3 on pass-7's GDS (11,110 s, `runs/pass7/drc_extra.txt`); not run on pass-13's GDS | pass-7 |
-| static IR drop at full load | 1.6% | VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%); sign-off ir PASS | pass-13 |
-| standard-cell power, no station assigned | 15% of full load | 7.0% (3.508 of 50.168 mW) | pass-13 |
-| standard-cell power, two stations in window | 35% of full load | 26.9% (13.470 mW) | pass-13 |
-| flops behind clock gates, at most two gates | 90% | 98.9% of 8,981 | pass-13 |
-| bank enabled only in window or re-alignment | no other cycle | BANK ENABLE PASS | pass-13 |
-| full scan, four chains | chains flush | four chains of 2,242 flops, FLUSH PASS | pass-13 |
-| pin list against the final DEF | 59 pads | PIN CHECK PASS | pass-13 |
-| placed cells | about 32,000 (estimate) | 110,523 at placement, 119,985 in the final layout (no fill, decap or tap); 95,924 logic cells and 8,981 flops at synthesis (specification, Size) | pass-13 |
-| power, full load | reported | 67.649 mW: cells 50.168 (clock network 17.517), SRAM 0.575, pads 16.906 mW | pass-13 |
-| `make signoff` wall time, clean checkout | 6.5 h | stage sum 3 h 58 min (pass-7's stages to the tree, pass-9's to the routed extraction, pass-12's ECO rounds, pass-13's final stages), then own checks, views and sign-off in parallel (sign-off 5,506 s); about 5 h 30 min in all, not one uninterrupted run | pass-13 |
+| setup, func, slow corner, 5% OCV, 0.25 ns uncertainty | slack 0 at 8.333 ns | +0.030 ns (sign-off) | pass-14, `e769b17` |
+| setup, other modes and corners | slack 0 | met (sign-off) | pass-14 |
+| hold, every mode and corner, 0.05 ns uncertainty | slack 0 | fast +0.023 ns (func, shift, capture), typical +0.054 ns, slow +0.087 ns (sign-off) | pass-14 |
+| clock insertion, clk pad to every sink, every corner | 3.5 ns | slow 3.499 ns, typical 2.283 ns, fast 1.577 ns (`make clock_final`, sign-off's extraction) | pass-14 |
+| clock skew, every corner | 0.6 ns | slow 0.450 ns, typical 0.331 ns, fast 0.255 ns | pass-14 |
+| port budgets, board loads 10 pF | as specified | clocks, sdc, constrained, exceptions, electrical PASS (sign-off) | pass-14 |
+| throughput, eight windows open | at most 60 cycles a sample | 57 (bench `workload`) | pass-14 |
+| utilisation of the core, final | 50 to 54% | 51.9% (48.0% placed) | pass-14 |
+| die area | 9.33 to 9.91 mm2 | 9.70 mm2 (3,114.72 um square) | pass-14 |
+| signal wiring | Metal1 to Metal5 | 119,461 signal nets, none above Metal5 (`make def-layers`); sign-off's routing top_layer item: tool row | pass-14 |
+| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 (sign-off) | pass-14 |
+| DRC extra rules | clean | drc 3 of 3 on pass-7's GDS (11,110 s, `runs/pass7/drc_extra.txt`); on pass-14's GDS: see `runs/pass14.rst` | pass-7 |
+| static IR drop at full load | 1.6% | VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%); sign-off ir PASS | pass-14 |
+| standard-cell power, no station assigned | 15% of full load | 7.0% (3.508 of 50.169 mW) | pass-14 |
+| standard-cell power, two stations in window | 35% of full load | 26.9% (13.471 mW) | pass-14 |
+| flops behind clock gates, at most two gates | 90% | 98.9% of 8,981 | pass-14 |
+| bank enabled only in window or re-alignment | no other cycle | BANK ENABLE PASS | pass-14 |
+| full scan, four chains | chains flush | four chains of 2,242 flops, FLUSH PASS | pass-14 |
+| pin list against the final DEF | 59 pads | PIN CHECK PASS | pass-14 |
+| placed cells | about 32,000 (estimate) | 110,523 at placement, 120,002 in the final layout (no fill, decap or tap); 95,924 logic cells and 8,981 flops at synthesis (specification, Size) | pass-14 |
+| power, full load | reported | 67.649 mW: cells 50.169 (clock network 17.517), SRAM 0.575, pads 16.906 mW | pass-14 |
+| `make signoff` wall time, clean checkout | 6.5 h | stage sum 4 h 23 min (pass-7's stages to the tree, pass-9's to the routed extraction, pass-12's ECO rounds, pass-14's hold stage and final stages), sign-off run 4,453 s, own checks and views 1,359 s: 5 h 59 min in all, not one uninterrupted run | pass-14 |
 
 ## Closed
 
-- Setup in every mode and corner on pass-13's final layout: func at the slow corner +0.030 ns (sign-off). The worst paths of pass-7 to pass-9, residual to `bus_din`, ran through `nand3_1` and `o21ai_1` cells driving 80 fF of wire; the ECO rounds buffer such weak drivers (`6c9759e`).
-- Clock insertion and skew at every corner on sign-off's extraction of pass-13's final layout (slow 3.499 ns, 0.450 ns): the balance reads Metal4's clock wire RC (`fec35de`); DR-7 closed.
-- Hold in func mode at every corner; routing, extraction, antenna, electrical limits, port budgets, clocks and constraints pass (sign-off, pass-13).
-- Own checks on pass-13's final layout: clock report, utilisation 51.9%, DEF layers, flush, gated flops, bank enables, power ratios, pin check (`runs/pass13/`).
-- ECO round run time: 30 min and 49 min in pass-12 against 92 min and 108 min in pass-7. Antenna repair's guide-shaped wires on unwired nets are removed before each detailed route (`52487ea`), and the clock nets with a non-default rule are routed again from their guides (`b3658f7`), since the router read them back without their taper and left four of them open in pass-11.
-- DRC extra rules on pass-7's final GDS: 3 of 3 (`runs/pass7/drc_extra.txt`).
-- The extractions between stages stop the flow unless sign-off's parasitics check passes (`afcdc25`, after pass-13's commit); pass-11's open clock nets had gone on into ECO round 2.
-- Bench 16 of 16, coverage, mutants (2 of 2 items), equivalence and gate-level simulation (sign-off, pass-13). The rtl check passed on pass-7's final netlist (303 of 29,359 compare points on 20,000 random cycles, as its note says) and fails on pass-13's (below).
+- Setup and hold in every mode and corner on pass-14's final layout (sign-off slack 57 of 57): func setup at the slow corner +0.030 ns, hold at the fast corner +0.023 ns. Pass-13's hold miss at `scan_in[2]` (-0.032 ns) is repaired by the hold stage on sign-off's extraction of ECO round 2's database (`61a55bc`); that path now reads +0.216 ns. The pending row cric:slack is removed (`e769b17`).
+- rtl check: 7 of 7 in pass-14's sign-off run, which runs alone since `22e0a70`; pass-13's failure beside the own checks and views did not recur in a full sign-off run alone on pass-13's database (probe-13f, `runs/pass13.rst`).
+- Clock insertion and skew at every corner on sign-off's extraction of pass-14's final layout (slow 3.499 ns, 0.450 ns); DR-7 closed.
+- Routing (five of six items), extraction, antenna, electrical limits, port budgets, clocks, constraints, DRC 3 of 3, LVS 24 of 24, IR (sign-off, pass-14).
+- Own checks on pass-14's final layout: clock report, utilisation 51.9%, DEF layers, flush, gated flops, bank enables, power ratios, pin check (`runs/pass14/`).
+- Bench 16 of 16, coverage, mutants (2 of 2 items), equivalence, gate-level simulation and faults (sign-off, pass-14).
+- ECO round run time: 30 min and 49 min in pass-12 against 92 min and 108 min in pass-7 (`52487ea`, `b3658f7`).
+- The extractions between stages stop the flow unless sign-off's parasitics check passes (`afcdc25`).
 - Reset tests (`make reset-tests`), four-state reset check (`make xprop`), floorplan check and its fault test, pin list and its check.
 - Design review rows DR-1 to DR-9 and R2-1 to R2-5 (Design review table).
-- Hand-off views built by `make views` on pass-13's final database (Liberty check PASS).
+- Hand-off views built by `make views` on pass-14's final database (Liberty check PASS).
 
 ## Open
 
-- Sign-off's rtl check failed in pass-13's sign-off run: 896 of 8,990 registers' next states not matched to the RTL (`u_engine.issue_open` differs, 895 unmatched). The same check run alone on the same final database, with a byte-identical netlist, passes 7 of 7 (8,740 of 9,043 registers proved, no difference in 64 random runs), as it does on pass-9's routed database and on both ECO rounds' databases (`runs/pass13.rst`). The cause of the difference is not found; a sign-off run with no other job beside it is the next test. The FAIL stands, and no release is made on it.
-- Hold in shift and capture at the fast corner, -0.032 ns at one endpoint (pass-13): `scan_in[2]` to the first flop of scan chain 2 (`gen_station[2].u_bank.sram_din[23]_reg/SCD`). The ECO rounds repair hold from `scan_in` in their func session with `test_mode` set, on placement estimates for the nets that they change; round 2 estimated about +0.10 ns there (dry run in `runs/pass13.rst`). A scripted hold ECO on the routed database with the shift constraints is the next step. Pending row cric:slack.
-- Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again on pass-13's final database); the own DEF layer check stands in.
-- Run time: no single uninterrupted `make signoff` from an empty build has been timed since the ECO changes; pass-13's stages sum to 3 h 58 min before own checks, views and sign-off (5,506 s). DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
-- DRC extra rules have not been run on pass-13's GDS.
+- Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d on pass-14's final database); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
+- Run time: no single uninterrupted `make signoff` from an empty build has been timed since the ECO changes; pass-14's parts sum to 5 h 59 min. DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
+- Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]`; the hold stage's estimate there was about 0.027 ns higher than sign-off's, with no change on that path, and counted it above its 0.05 ns margin. Cause not traced.
+- The hold stage's routing and parasitics procedures (`flow/eco_common.tcl`) are copies of those inline in `flow/eco.tcl`, which is left unchanged so that the ECO rounds are not redone; the next full rebuild can make `flow/eco.tcl` source them.
+- The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
 - Global placement pulls the tie cells of the four turned SRAMs along their pin edges (pass-5); cause not found.
 
 ## Release
 
-None. Run pass-13's sign-off run (`a7dbfc5`) ended SIGNOFF FAIL on the rtl check; no release is made on a failed sign-off run, and no commit is tagged.
+v1.0 is commit `e769b17`.
+Its `make signoff`, run pass-14 (`runs/pass14.rst`), ended SIGNOFF OPEN: 29 checks pass; routing is open on its top_layer item alone, under the pending tool row cric:routing:top_layer. The design is not signed off: only SIGNOFF PASS signs it off.
+The own checks and the hand-off views of that run pass.
+
+| miss | best figure | cause |
+|---|---|---|
+| routing top_layer (sign-off) | 38 nets above Metal5, all of them the bond pads' TopMetal2 pins; no routed signal wire or via above Metal5 (own DEF layer check, pass-14) | the check counts the kit bond pads' pins as wiring (tool row) |
+| `make signoff` from an empty build in one run | not timed; parts sum to 5 h 59 min against 6.5 h | the build reuses stages of pass-7, pass-9 and pass-12 made by the same stage inputs (content stamps) |
 
 ## Build and test
 
