@@ -11,7 +11,7 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
 The design is not signed off.
 Run pass-14's sign-off run ended SIGNOFF OPEN: 29 checks pass, and the one open check is routing, whose failing item (top_layer) stands under a tool row of the pending list (below). Only SIGNOFF PASS signs the design off.
-Release v1.0 is tagged on `e769b17`, the commit of that run (section Release).
+No release is tagged: pass-14's build was not empty at its start (section Release).
 
 - Run pass-14 is the latest run: `make signoff` in a clean checkout of `e769b17`, on a build whose earlier stages were made by the same stage inputs in runs pass-7 (synthesis to the tree), pass-9 (balance to detailed route) and pass-12 (ECO rounds); the stage history is in `runs/pass14.rst`.
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
@@ -69,14 +69,15 @@ Release v1.0 is tagged on `e769b17`, the commit of that run (section Release).
 
 ## Release
 
-v1.0 is commit `e769b17`.
-Its `make signoff`, run pass-14 (`runs/pass14.rst`), ended SIGNOFF OPEN: 29 checks pass; routing is open on its top_layer item alone, under the pending tool row cric:routing:top_layer. The design is not signed off: only SIGNOFF PASS signs it off.
+None is tagged.
+The release candidate is commit `e769b17`. Its `make signoff`, run pass-14 (`runs/pass14.rst`), ended SIGNOFF OPEN: 29 checks pass; routing is open on its top_layer item alone, under the pending tool row cric:routing:top_layer. The design is not signed off: only SIGNOFF PASS signs it off.
 The own checks and the hand-off views of that run pass.
+That run's build was not empty at its start: it held pass-7's, pass-9's and pass-12's stage databases, made by the same stage inputs (content stamps). v1.0 is tagged on the commit whose `make signoff` runs from an empty build.
 
 | miss | best figure | cause |
 |---|---|---|
 | routing top_layer (sign-off) | 38 nets above Metal5, all of them the bond pads' TopMetal2 pins; no routed signal wire or via above Metal5 (own DEF layer check, pass-14) | the check counts the kit bond pads' pins as wiring (tool row) |
-| `make signoff` from an empty build in one run | not timed; parts sum to 5 h 59 min against 6.5 h | the build reuses stages of pass-7, pass-9 and pass-12 made by the same stage inputs (content stamps) |
+| `make signoff` from an empty build in one run | not run; parts sum to 5 h 59 min against 6.5 h | the parts were made in runs pass-7, pass-9, pass-12 and pass-14 |
 
 ## Build and test
 
