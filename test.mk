@@ -78,15 +78,15 @@ signoff-record: gds
 
 # The final extraction comes first, alone; the clock report is one of the own checks, so a clock miss
 # no longer stops the sign-off run and the views (run pass-6 stopped there on a 0.627 ns skew).
-# The sign-off run then runs alone, and the own checks and views after it, whatever its verdict.
-# Beside them, pass-13's rtl check failed (896 registers unmatched; its folder holds a second, optimised
-# RTL reading and an ABC run that wrote nothing); the same check on the same database passed alone and
-# in a full sign-off run alone (probes 13d and 13f).
+# The sign-off run then runs alone until its rtl check has ended; the own checks and views start then,
+# whatever its verdict (scripts/signoff_then_checks.sh). Beside them, pass-13's rtl check failed
+# (896 registers unmatched; its folder holds a second, optimised RTL reading and an ABC run that wrote
+# nothing); the same check on the same database passed alone and in a full sign-off run alone
+# (probes 13d and 13f).
 signoff: gds
 	$(MAKE) $(FINAL_SPEF)
-	@status=0; $(MAKE) signoff-record || status=1; \
-	$(MAKE) -k -j 2 own-checks views || status=1; \
-	exit $$status
+	@mkdir -p $(FLOW_BUILD)/logs
+	scripts/signoff_then_checks.sh "$(MAKE)" $(FLOW_BUILD)/logs/signoff_record.log
 
 # The deck's extra rules on the final GDS, alone: hours on one core (part 0).
 .PHONY: drc-extra

@@ -289,7 +289,7 @@ The build needs the ``signoff`` command, Yosys with read_slang, OpenROAD, Verila
    * - ``make own-checks``
      - the project's checks on the final layout, the power runs among them
    * - ``make signoff``
-     - every stage from a clean checkout, the final extraction, ``signoff run signoff/cric.toml --record`` alone, then the own checks and the views; hours
+     - every stage from a clean checkout, the final extraction, ``signoff run signoff/cric.toml --record``, alone until its rtl check has ended, then the own checks and the views beside the rest of it; hours
    * - ``make drc-extra``
      - the DRC deck's extra rules alone on the final GDS; hours on one core
 

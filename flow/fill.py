@@ -2,7 +2,7 @@
 
 Usage: $PYTHON_EXE flow/fill.py IN.gds OUT.gds REPORT
 
-A tiling processor computes each pattern's free area tile by tile on four threads: the area inside
+A tiling processor computes each pattern's free area tile by tile on twelve threads: the area inside
 the seal ring less the chip's shapes and cell outlines, each grown by its rule spacing. fill_region
 places the pattern on a grid in it. On the metals, rectangles cut from the rest of the free area follow,
 up to a density limit per tile: a grid cannot reach the narrow gaps between routed wires.
@@ -18,7 +18,7 @@ import klayout.db as db
 TOP_CELL = "cric_chip"
 FILL_CELL = "cric_chip_fill"
 RING_CELL = "cric_chip_seal_ring"
-THREADS = 4
+THREADS = 12              # Fill runs alone in the flow: pass-14's fill took 812 s at 12 and 1,024 s at 4, same GDS
 TILE = 200.0              # Tile side, um, rounded down to a whole number of fill pitches
 GRID = 0.005              # SG13G2 Layout Rules 3.1: every feature on the 5 nm drawing grid
 

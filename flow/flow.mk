@@ -186,6 +186,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.inputs
 # The run's verdict belongs to the final layout, where the pending list is judged, so it is not the
 # stage's status: the stage fails when a SPEF is missing or empty (the run empties its folder first).
 # Arguments: database name, output folder, SPEF files, parallel jobs.
+# Each extraction runs alone in the flow: at 8 jobs sign-off's extraction of pass-14's final database
+# took 322 s against 515 s at 4, with the same SPEF files but for their date lines.
+EXTRACTION_JOBS := 8
 # A run of one check ends SIGNOFF PARTIAL with a non-zero status, so the check's own line decides: an
 # extraction with open or unrouted nets stops the flow (run pass-11 went on into ECO round 2 with four
 # open clock nets while only the SPEF files were tested).
@@ -200,16 +203,16 @@ define signoff_spef
 endef
 
 $(ROUTE_SPEF) &: $(FLOW_BUILD)/route_parasitics.inputs
-	$(call signoff_spef,5_2_route,$(ROUTE_PARASITICS),$(ROUTE_SPEF),4)
+	$(call signoff_spef,5_2_route,$(ROUTE_PARASITICS),$(ROUTE_SPEF),$(EXTRACTION_JOBS))
 
 $(ECO2_SPEF) &: $(FLOW_BUILD)/eco_parasitics.inputs
-	$(call signoff_spef,5_3_eco,$(ECO2_PARASITICS),$(ECO2_SPEF),4)
+	$(call signoff_spef,5_3_eco,$(ECO2_PARASITICS),$(ECO2_SPEF),$(EXTRACTION_JOBS))
 
 $(HOLD_SPEF) &: $(FLOW_BUILD)/hold_parasitics.inputs
-	$(call signoff_spef,5_4_eco,$(HOLD_PARASITICS),$(HOLD_SPEF),4)
+	$(call signoff_spef,5_4_eco,$(HOLD_PARASITICS),$(HOLD_SPEF),$(EXTRACTION_JOBS))
 
 $(FINAL_SPEF) &: $(FLOW_BUILD)/final_parasitics.inputs
-	$(call signoff_spef,6_final,$(FINAL_PARASITICS),$(FINAL_SPEF),4)
+	$(call signoff_spef,6_final,$(FINAL_PARASITICS),$(FINAL_SPEF),$(EXTRACTION_JOBS))
 
 # Round 1 leaves antennas to round 2, which always follows: each antenna reroute costs a chip-wide
 # detailed route (run pass-4's round 2 took three: 27, then 2, then 0 nets).

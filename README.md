@@ -99,7 +99,7 @@ It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayou
 | `make flush gated-flops utilisation def-layers bank-enable power-runs power-ratio density pin-check` | the project's own checks on the final layout (`make own-checks` runs them all) |
 | `make unit-map` | placement picture coloured by unit and a per-unit table of cells, area and bounding box, from the placed DEF (`UNIT_MAP_DEF=` names another, `UNIT_MAP_RUN=` the run): `build/checks/unit_map.png`, `build/checks/unit_map.rpt` |
 | `make pin-list` | writes the pin list `doc/pins.rst` from the floorplan DEF; `make pin-check` compares it with the final DEF (`PIN_DEF=` names another) |
-| `make signoff` | every stage from a clean checkout, the final extraction, the sign-off command with `--record` alone, then the own checks and the views; hours, not part of CI |
+| `make signoff` | every stage from a clean checkout, the final extraction, the sign-off command with `--record`, alone until its rtl check has ended, then the own checks and the views beside the rest of it (`scripts/signoff_then_checks.sh`); hours, not part of CI |
 | `make drc-extra` | the DRC deck's extra rules alone on the final GDS (`signoff/cric_extra.toml`); hours on one core |
 | `signoff run signoff/cric.toml --only design,bench,coverage,mutants` | the function checks |
 
