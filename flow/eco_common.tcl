@@ -1,9 +1,8 @@
 # ECO PROCEDURES
 # Parasitics and routing procedures of an ECO stage on a routed database, sourced after common.tcl.
-# The same procedures stand inline in flow/eco.tcl; that file is left unchanged here, so that its two
-# rounds (stamped by content) are not redone for a move of code. The hold stage (flow/hold_eco.tcl) sources
-# this file. Globals that the procedures read: block, eco_name, eco_parasitics, lines, before,
-# route_threads, route_attempts, antenna_ratio_margin, antenna_rounds.
+# The ECO rounds (flow/eco.tcl) and the hold stage (flow/hold_eco.tcl) source this file.
+# Globals that the procedures read: block, eco_name, eco_parasitics, lines, before, route_threads,
+# route_attempts, antenna_ratio_margin, antenna_rounds.
 
 # PARASITICS
 # Unchanged nets keep sign-off's extraction. Nets that the repair creates or changes are estimated from

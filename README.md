@@ -60,9 +60,8 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 ## Open
 
 - Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d on pass-14's final database); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
-- Run time: no single uninterrupted `make signoff` from an empty build has been timed since the ECO changes; pass-14's parts sum to 5 h 59 min. DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
+- Run time: no single uninterrupted `make signoff` from an empty build has been timed since the ECO changes; pass-14's parts sum to 5 h 59 min (21,570 s). `51fe4cd` cuts an estimated 2,340 s (extractions at 8 jobs, fill on 12 threads, own checks and views beside the sign-off run after its rtl check), measured part by part, not in a run. A release run must start and land within one working session. DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
 - Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]`; the hold stage's estimate there was about 0.027 ns higher than sign-off's, with no change on that path, and counted it above its 0.05 ns margin. Cause not traced.
-- The hold stage's routing and parasitics procedures (`flow/eco_common.tcl`) are copies of those inline in `flow/eco.tcl`, which is left unchanged so that the ECO rounds are not redone; the next full rebuild can make `flow/eco.tcl` source them.
 - The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
 - Global placement pulls the tie cells of the four turned SRAMs along their pin edges (pass-5); cause not found.
