@@ -131,3 +131,29 @@ Verdict: SIGNOFF OPEN, 29 checks pass; open: routing, whose one failing item, to
 * drc 3 of 3, lvs 24 of 24, ir 2 of 2, gatesim 24 of 24, equiv 6 of 6, mutants 2 of 2, faults 2 of 2.
 * record: 17 figures written to ``runs/signoff.csv``, not compared.
 * routing: top_layer counts the 38 bond pads' TopMetal2 pins again (tool row, tried again with signoff 1.6d); the other five items pass. The own DEF layer check stands in: PASS.
+
+After the run
+-------------
+
+These commits change ``make signoff`` and the ECO script after pass-14; no run has used them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - measured on pass-14's build
+   * - sign-off's extractions between stages at 8 jobs, not 4
+     - ``51fe4cd``
+     - final database: 322 s against 515 s, SPEF files the same but for their date lines
+   * - fill on 12 threads, not 4
+     - ``51fe4cd``
+     - 812 s against 1,024 s, GDS the same (md5)
+   * - own checks and views start when the sign-off run reports its rtl line
+     - ``51fe4cd``
+     - pass-14: rtl ended at 2,352 s of 4,453 s; own checks and views took 1,359 s; stand-in test in ``scripts/tests``
+   * - ECO rounds source ``flow/eco_common.tcl``
+     - ``8dc4ac3``
+     - probe-14a: ECO round 1 on pass-9's routed database, 1,577 s, databases byte-identical to pass-12's
+
+Estimated ``make signoff`` from an empty build at ``8dc4ac3``: 21,570 s less about 2,340 s, so about 19,230 s (5 h 20 min); not measured.
