@@ -132,6 +132,11 @@ Verdict: SIGNOFF OPEN, 29 checks pass; open: routing, whose one failing item, to
 * record: 17 figures written to ``runs/signoff.csv``, not compared.
 * routing: top_layer counts the 38 bond pads' TopMetal2 pins again (tool row, tried again with signoff 1.6d); the other five items pass. The own DEF layer check stands in: PASS.
 
+DRC extra rules
+---------------
+
+``signoff run signoff/cric_extra.toml --only drc -j 3`` (the command of ``make drc-extra``, own output folder) on pass-14's final GDS, 21:55 UTC to 00:19 UTC, at nice 10, after the sign-off run's rtl check had ended: PASS, 3 of 3, 8,634 s (``runs/pass14/drc_extra.txt``).
+
 After the run
 -------------
 

@@ -92,3 +92,4 @@ pass-14,61a55bc,5_5_hold,8,,95924,2388.96,,0.030,,0.050,,0,,"hold stage in make 
 pass-14,22e0a70,final_parasitics,8,120002,95924,2388.96,51.9,,,,,,1759906,"final extraction PASS; clock final slow 3.499/0.450 ns, typ 2.283/0.331, fast 1.577/0.255 (PASS); own checks PASS; power ratios 7.0%/26.9%",515
 pass-14,e769b17,signoff,8,120002,95924,2388.96,51.9,0.030,0.00,0.023,0,PASS,1759906,"SIGNOFF OPEN: 29 pass; open only routing (top_layer tool row); slack 57 of 57; rtl 7 of 7; drc 3/3; lvs 24/24; run alone; record runs/pass14.rst",4453
 probe-14a,8dc4ac3,5_3_eco,8,,95924,2388.96,,0.000,0.00,0.051,,,,"ECO round 1 with flow/eco.tcl sourcing flow/eco_common.tcl, on pass-9's routed database and its extraction: 5_3_eco_unrouted.odb and 5_3_eco.odb byte-identical to pass-12's (md5), same report",1577
+pass-14,e769b17,drc_extra,8,120002,95924,2388.96,51.9,,,,,PASS,1759906,"signoff cric_extra.toml --only drc -j 3 on pass-14's final GDS, nice 10: PASS 3 of 3",8634

@@ -31,7 +31,7 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 | die area | 9.33 to 9.91 mm2 | 9.70 mm2 (3,114.72 um square) | pass-14 |
 | signal wiring | Metal1 to Metal5 | 119,461 signal nets, none above Metal5 (`make def-layers`); sign-off's routing top_layer item: tool row | pass-14 |
 | DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 (sign-off) | pass-14 |
-| DRC extra rules | clean | drc 3 of 3 on pass-7's GDS (11,110 s, `runs/pass7/drc_extra.txt`); on pass-14's GDS: see `runs/pass14.rst` | pass-7 |
+| DRC extra rules | clean | drc 3 of 3 on pass-14's GDS (8,634 s, `runs/pass14/drc_extra.txt`) | pass-14 |
 | static IR drop at full load | 1.6% | VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%); sign-off ir PASS | pass-14 |
 | standard-cell power, no station assigned | 15% of full load | 7.0% (3.508 of 50.169 mW) | pass-14 |
 | standard-cell power, two stations in window | 35% of full load | 26.9% (13.471 mW) | pass-14 |
@@ -49,6 +49,7 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 - rtl check: 7 of 7 in pass-14's sign-off run, which runs alone since `22e0a70`; pass-13's failure beside the own checks and views did not recur in a full sign-off run alone on pass-13's database (probe-13f, `runs/pass13.rst`).
 - Clock insertion and skew at every corner on sign-off's extraction of pass-14's final layout (slow 3.499 ns, 0.450 ns); DR-7 closed.
 - Routing (five of six items), extraction, antenna, electrical limits, port budgets, clocks, constraints, DRC 3 of 3, LVS 24 of 24, IR (sign-off, pass-14).
+- DRC extra rules on pass-14's final GDS: 3 of 3, 8,634 s (`runs/pass14/drc_extra.txt`).
 - Own checks on pass-14's final layout: clock report, utilisation 51.9%, DEF layers, flush, gated flops, bank enables, power ratios, pin check (`runs/pass14/`).
 - Bench 16 of 16, coverage, mutants (2 of 2 items), equivalence, gate-level simulation and faults (sign-off, pass-14).
 - ECO round run time: 30 min and 49 min in pass-12 against 92 min and 108 min in pass-7 (`52487ea`, `b3658f7`).
