@@ -58,10 +58,10 @@ Hold stage
      - +0.087 ns
      - 0
 
-* The repair inserted 2 hold buffers; 16 cells were new or moved; 36 nets were routed again; detailed route ended with 0 violations and the antenna check with 0 nets.
+* The repair kept 16 hold buffers (RSZ-0032's "Inserted 2 hold buffers" counts from the resizer's last restore; probe-15a, ``runs/probe15a.rst``); 16 cells were new or moved; 36 nets were routed again; detailed route ended with 0 violations and the antenna check with 0 nets.
 * Stage wall time: 1,168 s (the trial pass-14a with a different report label: 1,302 s, same figures).
 * One buffer, ``hold27155`` (``sg13g2_dlygate4sd3_1``), follows the ``scan_in[2]`` pad: that path reads +0.216 ns on the final layout (own report on sign-off's SPEF, ``runs/pass14/hold_scan_in2_fast.rpt``), against -0.032 ns in pass-13.
-* Sign-off reads +0.023 ns at ``gen_station[2].u_bank.u_sram/A_DIN[37]`` (fast), where the stage counted no endpoint under its 0.05 ns margin after the repair, and pass-13's final layout read +0.03 ns. The stage's estimate there was about 0.027 ns high; no cell on that path changed. The cause is not traced. An own session on the final database with sign-off's SPEF reads the same +0.0233 ns.
+* Sign-off reads +0.023 ns at ``gen_station[2].u_bank.u_sram/A_DIN[37]`` (fast), where the stage counted no endpoint under its 0.05 ns margin after the repair, and pass-13's final layout read +0.03 ns. The stage's estimate there was about 0.027 ns high; no cell on that path changed. Cause, traced in probe-15a (``runs/probe15a.rst``): the repair inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF. An own session on the final database with sign-off's SPEF reads the same +0.0233 ns.
 
 Results
 -------
