@@ -44,6 +44,49 @@ proc load_parasitics {} {
     read_spef -corner $corner $eco_parasitics/$corner.spef
   }
 }
+# PARASITICS AFTER A REPAIR
+# repair_timing leaves a placement estimate on every net that it touched, also where it restored the
+# netlist. Probe-15a, on pass-14's hold stage: repair_timing -hold inserted a buffer after
+# gen_station[2].u_bank.sram_din[37]_reg/Q and restored it; the net kept a 55.81 fF placement estimate in
+# place of sign-off's 35.27 fF, the stage read the path at +0.0803 ns and counted it repaired, and sign-off
+# read +0.0233 ns on the final layout. sram_din[53]_reg/D and sram_addr[6]_reg/D went the same way
+# (sign-off 0.0469 ns, 0.0491 ns). So sign-off's SPEF is read again after each repair, and only the nets
+# of new or resized cells, whose SPEF is stale or missing, keep a placement estimate.
+# The caller records every cell's master in before (record_cells) ahead of the repair.
+proc changed_cell_nets {} {
+  global block before
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+# The database escapes the brackets of instance names; the timer's names have none.
+proc timing_net {db_name} {
+  set net [sta::find_net [string map {\\ {}} $db_name]]
+  if {$net eq "NULL" || $net eq ""} {
+    error "no timing net for $db_name"
+  }
+  return $net
+}
+proc reload_parasitics_after_repair {} {
+  load_parasitics
+  set nets [changed_cell_nets]
+  foreach name $nets {
+    est::estimate_parasitic_net [timing_net $name]
+  }
+  puts "parasitics read again; nets of new or resized cells estimated from placement: [llength $nets]"
+  return [llength $nets]
+}
 
 # DETAILED ROUTING
 # A pin of an untouched cell beside a new one can lose its access point: detailed_route then stops with
@@ -187,6 +230,24 @@ proc count_changed_cells {} {
   }
   set removed [expr {[dict size $before] - [llength $names]}]
   return [expr {$changed + abs($removed)}]
+}
+# New cells (hold buffers kept), resized cells and removed cells since record_cells.
+proc changed_cell_counts {} {
+  global block before
+  set new 0
+  set resized 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr new
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } else {
+      incr kept
+    }
+  }
+  return [list $new $resized [expr {[dict size $before] - $kept - $resized}]]
 }
 
 # LEGALISATION

@@ -36,7 +36,15 @@ set_false_path -hold -from [get_ports adc_sdo*]
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
 
-set_correlated_rc $rc_nominal_scale
+# ESTIMATES FOR THE NETS THAT THE REPAIR CHANGES
+# Layer RC at nominal, not at the ECO rounds' 1.25 (rc_nominal_scale, flow/eco_common.tcl), which was
+# fitted to long two-pin nets for setup. repair_timing -hold restores a buffer when the driver's slew after
+# the insertion, from the estimate, exceeds 1.20 times the slew before it, from the SPEF (OpenROAD
+# RepairHold, public source). Probe-15a dry runs on pass-14's 5_4_eco.odb, reading the SPEF again after
+# each repair: at 1.25 a second repair restored all 3 buffers again (3 endpoints under the margin);
+# at 1.0 the buffer at gen_station[2].u_bank.u_sram/A_DIN[37] was kept (0.2725 ns) and 1 endpoint was left.
+set hold_rc_nominal_scale 1.0
+set_correlated_rc $hold_rc_nominal_scale
 load_parasitics
 
 # FIGURES
@@ -44,6 +52,9 @@ load_parasitics
 # under the margin at the fast corner, for the mode state that is set.
 set setup_margin 0.0
 set hold_margin 0.05                            ;# ns, as in the ECO rounds
+# Repairs per mode, each on sign-off's SPEF read again: probe-15a's dry run at nominal layer RC went from
+# 19 endpoints under the margin to 2 after one repair and 1 after two.
+set hold_repair_rounds 3
 proc hold_endpoints_under {margin} {
   global report_dir eco_name fast_corner
   set file $report_dir/${eco_name}_count.tmp
@@ -85,11 +96,26 @@ global_route -start_incremental
 # Fill-cell removal through odb leaves est's parasitics inconsistent (EST-0104 in repair_timing on the
 # first run of this stage): they are loaded again.
 load_parasitics
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-add_line "func, hold repair"
+# Each round's figures are read after sign-off's SPEF is loaded again, not on the repair's own estimates.
+# Rounds stop when no endpoint is under the margin, or when a round leaves as many as before it.
+proc repair_hold_in_rounds {mode} {
+  global hold_margin setup_margin hold_repair_rounds
+  set under [hold_endpoints_under $hold_margin]
+  for {set round 1} {$round <= $hold_repair_rounds && $under > 0} {incr round} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    puts "$mode, hold repair $round, on the repair's own estimates: [figure_line $mode]"
+    reload_parasitics_after_repair
+    add_line "$mode, hold repair $round"
+    set previous $under
+    set under [hold_endpoints_under $hold_margin]
+    if {$under >= $previous} {
+      break
+    }
+  }
+}
+repair_hold_in_rounds func
 set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-add_line "test, hold repair"
+repair_hold_in_rounds test
 report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format full_clock_expanded \
   -fields {cap slew fanout} -digits 4 > $report_dir/${eco_name}_hold_test.rpt
 set_case_analysis 0 [get_ports test_mode]
@@ -99,6 +125,9 @@ report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format f
 report_checks -path_delay max -scenes $setup_corner -group_path_count 5 -format full_clock_expanded \
   -fields {cap slew fanout} -digits 4 > $report_dir/${eco_name}_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_name}_electrical.rpt
+# Counted before fill cells are placed again.
+lassign [changed_cell_counts] new_cells resized_cells removed_cells
+lappend lines "" "hold buffers kept (new cells): $new_cells; resized cells: $resized_cells; removed cells: $removed_cells"
 
 # HOLD_DRY_RUN=1 stops after the repair and its reports, for judging a change before rerouting.
 if {[info exists ::env(HOLD_DRY_RUN)] && $::env(HOLD_DRY_RUN)} {
@@ -137,7 +166,8 @@ global_connect
 check_placement -verbose
 write_db $eco_output
 
-lappend lines "" "sign-off's SPEF for unchanged nets, correlated placement estimates for changed nets" \
+lappend lines "" "sign-off's SPEF for unchanged nets, read again after each repair;" \
+  "placement estimates at $hold_rc_nominal_scale of nominal layer RC for the nets of new or resized cells" \
   "new, resized or moved cells: $changed" "nets routed again: $unrouted"
 report_to ${eco_name}.rpt {*}$lines
 puts [join $lines \n]
