@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_db $build_dir/5_5_hold.odb
 read_kit 0
+# FLOW_THREADS pins the stage's thread count, for a trial run beside another run on the machine.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
 set block [ord::get_db_block]
 
 # LEGAL NETLIST NAMES

@@ -27,6 +27,11 @@ set_dont_use [get_lib_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set block [ord::get_db_block]
 set route_threads 10
+# FLOW_THREADS pins the stage's thread counts, for a trial run beside another run on the machine.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set route_threads $::env(FLOW_THREADS)
+  set_thread_count $::env(FLOW_THREADS)
+}
 
 # EXCEPTIONS FOR REPAIR
 # As in the ECO rounds (flow/eco.tcl): forwarded-clock ports are judged by sign-off one corner at a time,
