@@ -36,13 +36,13 @@ ROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/rou
 SIGNOFF ?= signoff
 ROUTE_PARASITICS := $(FLOW_BUILD)/route_parasitics
 ROUTE_SPEF := $(foreach corner,$(CORNER_NAMES),$(ROUTE_PARASITICS)/parasitics/$(corner).spef)
-ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl \
+ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb $(ROUTE_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl \
   $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/weak_drivers.tcl \
   $(FLOW_DIR)/cric_func.sdc
 # The second ECO round repairs on sign-off's extraction of the first round's database.
 ECO2_PARASITICS := $(FLOW_BUILD)/eco_parasitics
 ECO2_SPEF := $(foreach corner,$(CORNER_NAMES),$(ECO2_PARASITICS)/parasitics/$(corner).spef)
-ECO2_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(ECO2_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl \
+ECO2_INPUTS := $(FLOW_BUILD)/5_3_eco.odb $(ECO2_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl \
   $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/weak_drivers.tcl \
   $(FLOW_DIR)/cric_func.sdc
 # The hold stage repairs hold on sign-off's extraction of the second round's database.

@@ -27,12 +27,16 @@ POWER_RUNS := workload idle two
 POWER_DEF ?= build/flow/6_final.def
 
 .PHONY: checks checks-test power-runs power-ratio bank-enable gated-flops utilisation ir-map def-layers floorplan-check floorplan-check-fault
-.PHONY: pin-list pin-check unit-map
+.PHONY: pin-list pin-check unit-map stage-inputs
 
 checks: checks-test bank-enable gated-flops utilisation
 
-checks-test:
+checks-test: stage-inputs
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest scripts/tests -q -p no:cacheprovider
+
+# Every flow script that a stage's scripts source is in that stage's content stamp (flow/flow.mk).
+stage-inputs:
+	$(PYTHON) scripts/stage_inputs_check.py
 
 # The workload run also runs sign-off's IR check, whose per-pin voltages the IR map draws.
 # One target a run, so that make -j 3 runs them side by side at 2 jobs each.
