@@ -62,8 +62,9 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 ## Open
 
 - Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d on pass-14's final database); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
-- Run time: no single uninterrupted `make signoff` from an empty build has been timed since the ECO changes; pass-14's parts sum to 5 h 59 min (21,570 s). `51fe4cd` cuts an estimated 2,340 s (extractions at 8 jobs, fill on 12 threads, own checks and views beside the sign-off run after its rtl check), measured part by part, not in a run. A release run must start and land within one working session. DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
-- Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]`, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns. A candidate change to the hold stage (reload the extraction after each repair, layer RC at 1.0 of nominal) kept the buffer in a dry run; it is not applied and needs a full layout run.
+- Run time: no single uninterrupted `make signoff` from an empty build has ended yet. Pass-15 (`dd422df`, empty build) reached the end of fill in 11,390 s, every database byte-identical to pass-14's, and was ended by a machine restart (`runs/pass15.rst`). Pass-16 repeats it. DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
+- Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]` in pass-14's layout, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns.
+- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On pass-14's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). No `make signoff` has run it; the release candidate `dd422df` precedes it.
 - The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
 - Global placement pulls the tie cells of the four turned SRAMs along their pin edges (pass-5); cause not found.
