@@ -96,3 +96,4 @@ pass-14,e769b17,drc_extra,8,120002,95924,2388.96,51.9,,,,,PASS,1759906,"signoff 
 probe-15a,dd422df,5_5_hold,8,,,,,0.030,,0.0309,,,,"hold stage sequence on pass-14 5_4_eco.odb with its extraction: A_DIN[37] 0.0309 ns on SPEF, 0.0803 ns after repair_timing -hold restored a buffer and left a 55.81 fF estimate on the Q net (SPEF 35.27 fF); 16 buffers kept, not 2; record runs/probe15a.rst",1800
 trial-15b,d8abb1c,5_5_hold,8,,95924,2388.96,,0.030,0.00,0.034,,0,,"hold stage with the extraction read again after each repair, nominal layer RC, up to 3 rounds, on pass-14 5_4_eco.odb at 4 threads; then final and sign-off parasitics,slack: PASS 57 of 57; hold fast func 0.0469, shift/capture 0.0340 ns (pass-14 0.0233); 18 buffers; record runs/trial15b.rst",2701
 pass-15,dd422df,6_3_fill,8,120002,95924,2388.96,51.9,,,,,,1759906,"make signoff from an empty build; ended by a machine restart during the final extraction or sign-off run; stages to fill 11,390 s; every database byte-identical to pass-14; no verdict; record runs/pass15.rst",11390
+probe-16a,dd422df,3_place,8,,,,,,,,,,,"tie cells and bank logic of the turned SRAMs (stations 0, 3, 6, 7) after global placement: +296 um, -296 um from their pins; gpl places a turned instance's pins by half its unturned size; turned banks' SRAM nets 252 to 399 um mean half-perimeter after placement against 46 to 187 um; record runs/probe16a.rst",
