@@ -67,7 +67,8 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 - The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On pass-14's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). No `make signoff` has run it; the release candidate `dd422df` precedes it.
 - The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
-- Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four. Timing is met; no flow change has been tried.
+- Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four (release layout; timing met).
+- The place stage on main since `beec968` moves the turned banks' cells back by that offset, holds every cell on an SRAM net in its bank strip and puts tie cells beside their pins. At placement (trial-16b, `runs/trial16b.rst`) the SRAM nets' half-perimeters fall from 251,316 to 99,109 um and the routing estimate from 8.83 to 8.16 m, WNS unchanged. No routed run has used it.
 
 ## Release
 
