@@ -86,11 +86,42 @@ Figures at placement
      - 6,652
      - 99,109
 
-Sources: ``runs/trial16b/out_pl.txt`` (``runs/probe16a/tie_offsets.tcl`` on the trial's ``3_place.odb``), ``runs/trial16b/place_wns_by_unit.rpt``, and the two place logs.
+Sources: ``runs/trial16b/grt.rpt``, ``runs/trial16b/out_pl.txt`` (``runs/probe16a/tie_offsets.tcl`` on the trial's ``3_place.odb``), ``runs/trial16b/place_wns_by_unit.rpt``, and the two place logs.
+
+Clock tree and global route
+---------------------------
+
+Main's scan, tree, balance, repair and global route stages (``run_to_grt.sh``) on the trial's placement, 8 threads on 4 cores, beside pass-16: 9, 56, 164, 153 and 369 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass-16 (``dd422df``)
+     - trial-16b
+   * - after the tree stages: setup WNS, TNS, func slow
+     - -0.228 ns, -0.23 ns
+     - -0.191 ns, -0.20 ns
+   * - after global route: setup WNS, TNS, func slow (global-route parasitics)
+     - -0.198 ns, -1.51 ns
+     - -0.348 ns, -2.05 ns
+   * - after global route: hold WNS, fast and slow
+     - +0.024 ns, -0.018 ns
+     - +0.039 ns, +0.081 ns
+   * - global route wirelength, demand, overflow
+     - 9,909,288 um, 23.74%, 0
+     - 9,267,948 um, 21.82%, 0
+   * - design WNS on the global route database, placement parasitics, propagated clocks (``path181.tcl``)
+     - -0.293 ns
+     - -0.192 ns
+
+* Both worst setup paths run from ``u_engine.residual[0]_reg`` to the engine's ``bus_din[176..189]_reg``, station 2's bus registers. In both builds the last gate, ``syn_81347`` (o21ai_1), stands at (1834.6, 960.1) um and ``bus_din[181]_reg`` at (1830.7, 2252.9) um: a 1.3 mm wire, the same in both, left from global placement.
+* On placement parasitics that path has +0.236 ns in pass-16 and +0.305 ns in the trial. The global-route figure of -0.348 ns comes from the routing estimate of that net (``syn_81347`` 0.850 ns into its wire buffers), not from a cell the change moved.
 
 Not done
 --------
 
-* Clock tree, routing, ECO rounds and sign-off have not run on this placement. The change is judged at placement only.
+* Detailed routing, ECO rounds, the hold stage and sign-off have not run on this placement. The change is judged at placement and global route.
+* The engine-to-bus path of 1.3 mm is in both builds; the change does not touch it.
 * Station 0's SRAM nets stay longer than stations 2, 5, 6 and 7 (23,511 um); not traced.
 * The worst bank reset recovery moves from station 1 (+0.185 ns) to station 0 (+0.099 ns): station 0's registers now spread along its whole 784 um pin edge in place of its lower end.

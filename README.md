@@ -68,7 +68,7 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 - The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
 - Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four (release layout; timing met).
-- The place stage on main since `beec968` moves the turned banks' cells back by that offset, holds every cell on an SRAM net in its bank strip and puts tie cells beside their pins. At placement (trial-16b, `runs/trial16b.rst`) the SRAM nets' half-perimeters fall from 251,316 to 99,109 um and the routing estimate from 8.83 to 8.16 m, WNS unchanged. No routed run has used it.
+- The place stage on main since `beec968` moves the turned banks' cells back by that offset, holds every cell on an SRAM net in its bank strip and puts tie cells beside their pins. In trial-16b (`runs/trial16b.rst`) the SRAM nets' half-perimeters fall from 251,316 to 99,109 um and global route wirelength from 9.91 to 9.27 m; hold after global route improves (fast +0.024 to +0.039 ns); setup WNS after global route reads -0.348 ns against -0.198 ns, on an engine path whose cells the change does not move. No detailed route has used it.
 
 ## Release
 
