@@ -57,7 +57,7 @@ No release is tagged: pass-14's build was not empty at its start (section Releas
 - Reset tests (`make reset-tests`), four-state reset check (`make xprop`), floorplan check and its fault test, pin list and its check.
 - Design review rows DR-1 to DR-9 and R2-1 to R2-5 (Design review table).
 - Hand-off views built by `make views` on pass-14's final database (Liberty check PASS).
-- `.ci/run` (`make ci`) in a fresh clone of `a38a6c8` with an empty build and an empty HOME: exit 0, 1,755 s.
+- `.ci/run` (`make ci`) in a fresh clone of `f983b38` with an empty build and an empty HOME: exit 0, 1,344 s on 4 cores beside other runs (the place stage with trial-16b's change).
 
 ## Open
 
