@@ -67,7 +67,7 @@ Clocks and their sources
      - func
 
 * The chip's timing is closed with 0.25 ns setup and 0.05 ns hold uncertainty on every clock, and 5% OCV derates.
-* ``clk`` insertion from its pad pin to the latest register is 1.577 ns (fast), 2.283 ns (typical) and 3.499 ns (slow) on the final layout of run pass-14, sign-off's extraction (``make clock_final``), against 3.5 ns (P-6). Skew is 0.255, 0.331 and 0.450 ns against 0.6 ns.
+* ``clk`` insertion from its pad pin to the latest register is 1.577 ns (fast), 2.283 ns (typical) and 3.499 ns (slow) on the final layout of release 1.0, run pass-16, sign-off's extraction (``make clock_final``), against 3.5 ns (P-6). Skew is 0.255, 0.331 and 0.450 ns against 0.6 ns.
 * Ports on ``adc_sclk`` and ``olink_clk`` are budgeted against those clocks at the pins, as the ADCs and the output receiver see them.
 * The host link crosses into the core through a Gray-pointer FIFO. No phase relation between ``host_clk`` and ``clk`` is needed.
 
@@ -125,8 +125,8 @@ Board loads and port budgets
      - asynchronous; ``test_mode`` is static
      - PB-7
 
-* Sign-off's port budget and slack checks pass on the final layout of run pass-14 in every mode and corner (slack 57 of 57). Setup in func mode at the slow corner has +0.030 ns; hold at the fast corner has +0.023 ns (``gen_station[2]``'s SRAM ``A_DIN[37]``) in func, shift and capture.
-* The Liberty models of the pass-14 final database give ``olink_dat[0]`` a clock-to-output delay of 12.167 ns (slow), 7.540 ns (typical) and 5.112 ns (fast), at 10 pF (``build/flow/reports/views_liberty.rpt``; pass-7: 10.978, 6.838 and 4.689 ns).
+* Sign-off's port budget and slack checks pass on the final layout of release 1.0 (run pass-16) in every mode and corner (slack 57 of 57). Setup in func mode at the slow corner has +0.030 ns; hold at the fast corner has +0.023 ns (``gen_station[2]``'s SRAM ``A_DIN[37]``) in func, shift and capture.
+* The Liberty models of release 1.0's final database (runs pass-14 and pass-16) give ``olink_dat[0]`` a clock-to-output delay of 12.167 ns (slow), 7.540 ns (typical) and 5.112 ns (fast), at 10 pF (``build/flow/reports/views_liberty.rpt``; pass-7: 10.978, 6.838 and 4.689 ns).
 
 Test mode and the scan procedure
 --------------------------------
@@ -157,7 +157,7 @@ In test mode the two reset synchronisers are bypassed, so ``rst_n`` resets every
 
 Four chains run from ``scan_in[c]`` to ``scan_out[c]``.
 They are stitched by placement.
-Runs pass-1 to pass-4 have 2,216, 2,216, 2,216 and 2,215 flops a chain; runs pass-6, pass-7, pass-13 and pass-14 have 2,242. Each build has 132 lockup latches where a chain changes clock branch.
+Runs pass-1 to pass-4 have 2,216, 2,216, 2,216 and 2,215 flops a chain; runs pass-6, pass-7, pass-13, pass-14 and pass-16 have 2,242. Each build has 132 lockup latches where a chain changes clock branch.
 The chain list of a build is written by the scan stage (``build/flow/reports/scan_chains.txt``).
 The SRAM contents are on no chain.
 
@@ -166,7 +166,7 @@ Procedure:
 1. Hold ``rst_n`` at 1 and ``test_mode`` at 1.
 2. Set ``scan_en`` to 1 and run ``clk`` at 50 ns.
 3. Drive ``scan_in[3:0]`` 0 to 10 ns after each ``clk`` rise. Strobe ``scan_out[3:0]`` at least 10 ns before the next rise.
-4. Shift for the longest chain, 2,242 cycles in runs pass-6, pass-7, pass-13 and pass-14.
+4. Shift for the longest chain, 2,242 cycles in runs pass-6, pass-7, pass-13, pass-14 and pass-16.
 5. Set ``scan_en`` to 0 and give the capture cycles at 50 ns.
 6. Set ``scan_en`` to 1 and shift the captured state out while the next pattern shifts in.
 
@@ -174,7 +174,7 @@ Procedure:
 Functional inputs and outputs carry no data during shift.
 The chain flush test (``make flush``) shifts a pseudo-random sequence through all four chains at once on a gate-level netlist.
 It runs from zeros, ones and a random power-up state, and fails on a broken chain.
-It passes on the final netlists of runs pass-6, pass-7, pass-13 and pass-14.
+It passes on the final netlists of runs pass-6, pass-7, pass-13, pass-14 and pass-16.
 The project delivers no stuck-at pattern set.
 
 Power
@@ -184,7 +184,7 @@ Standard-cell power is total power less SRAM and pad power.
 Clock network power (``clock mW``) is the power of the instances that drive the final DEF's ``+ USE CLOCK`` nets, pads left out.
 It is part of standard-cell power; register clock pins are not counted.
 The activities are three bench runs: ``workload`` (all eight windows open while a re-alignment runs: full load), ``idle`` (no station assigned) and ``two`` (two stations in window).
-Figures below are from the final layout of run pass-14 (``make power-runs power-ratio``, ``runs/pass14/power_ratio.rpt``).
+Figures below are from the final layout of release 1.0, run pass-16 (``make power-runs power-ratio``, ``runs/pass16/power_ratio.rpt``); run pass-14 gave the same figures on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +227,9 @@ Figures below are from the final layout of run pass-14 (``make power-runs power-
      - 35% (P-4)
 
 * Static IR drop: the budget is 2% at 1.25 times full load; the drop scales with current, so at full load it is 2% / 1.25 = 1.6% (P-5).
-* Static IR drop at full load, run pass-14 (sign-off's ir check, the workload run's activity): VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%), against 1.6%; map ``runs/pass14/ir_map.png``.
-* Bank enables, run pass-14: no bank is enabled outside its window or re-alignment, and the unassigned banks show no enabled cycle (BANK ENABLE PASS).
-* Flops behind clock gates, final netlist of run pass-14: 8,886 of 8,981 (98.9%); 95 behind no gate, 817 behind one (chip level), 8,069 behind two (chip, then unit or station level); the 8 SRAM clocks behind two (``make gated-flops``).
+* Static IR drop at full load, run pass-16 (sign-off's ir check, the workload run's activity): VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%), against 1.6%; map ``runs/pass14/ir_map.png`` (pass-16's is the same file).
+* Bank enables, run pass-16: no bank is enabled outside its window or re-alignment, and the unassigned banks show no enabled cycle (BANK ENABLE PASS).
+* Flops behind clock gates, final netlist of run pass-16: 8,886 of 8,981 (98.9%); 95 behind no gate, 817 behind one (chip level), 8,069 behind two (chip, then unit or station level); the 8 SRAM clocks behind two (``make gated-flops``).
 
 Hand-off views
 --------------

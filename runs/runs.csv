@@ -99,3 +99,5 @@ pass-15,dd422df,6_3_fill,8,120002,95924,2388.96,51.9,,,,,,1759906,"make signoff 
 probe-16a,dd422df,3_place,8,,,,,,,,,,,"tie cells and bank logic of the turned SRAMs (stations 0, 3, 6, 7) after global placement: +296 um, -296 um from their pins; gpl places a turned instance's pins by half its unturned size; turned banks' SRAM nets 252 to 399 um mean half-perimeter after placement against 46 to 187 um; record runs/probe16a.rst",
 trial-16b,beec968,3_place,8,110382,,,47.9,-0.048,-0.12,0.433,0,,1535621,"place stage: bank strips hold every cell on an SRAM net, turned banks placed back by 296.57 um, ties beside pins; on pass-16 global placement: SRAM net half-perimeters 251,316 -> 99,109 um, HPWL -9.3%, route estimate 8,830,202 -> 8,158,428 um, 2,224 repair buffers (2,365); bank worst +0.099 ns (+0.185); record runs/trial16b.rst",215
 trial-16c,554d504,3_place,8,110373,,,48.0,-0.136,-1.08,,0,,1536902,"not taken: engine bus_din registers moved onto their first driving gate after global placement (on f983b38): clk-group setup -0.048 -> -0.026 ns but reset recovery -0.136 ns at 14 bank and bus registers (+0.099 in trial-16b); record runs/trial16c.rst",244
+pass-16,dd422df,final_parasitics,8,120002,95924,2388.96,51.9,,,,,,1759906,"make signoff from an empty build, stages synthesis to final extraction; every stage 0.49 to 0.70 of pass-15 (new host); GDS md5 2fe2a5550ebf (pass-14, pass-15); clock final slow 3.499/0.450 ns, typ 2.283/0.331, fast 1.577/0.255 (PASS); record runs/pass16.rst",7048
+pass-16,dd422df,signoff,8,120002,95924,2388.96,51.9,0.030,0.00,0.023,0,PASS,1759906,"SIGNOFF OPEN: 29 pass; open only routing (top_layer tool row); slack 57 of 57; rtl 7 of 7 alone; drc 3/3; lvs 24/24; own checks and views PASS; make signoff wall 9,986 s; record runs/pass16.rst",2876

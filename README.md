@@ -5,82 +5,83 @@ It sits between four serial ADCs and the timing processor that tracks weak stati
 For up to eight strong stations it keeps an adaptive replica of each station's pulse in its own 512x64 SRAM, aligns it to the station's group repetition interval and phase code, and subtracts it from every channel at 2 MS/s.
 The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
-<img src="runs/pass14/final.png" alt="Final layout of run pass-14" width="320">
+<img src="runs/pass14/final.png" alt="Final layout of release 1.0 (runs pass-14 and pass-16, the same GDS)" width="320">
 
 ## Status
 
-The design is not signed off.
-Run pass-14's sign-off run ended SIGNOFF OPEN: 29 checks pass, and the one open check is routing, whose failing item (top_layer) stands under a tool row of the pending list (below). Only SIGNOFF PASS signs the design off.
-No release is tagged: pass-14's build was not empty at its start (section Release).
+Release 1.0 is tagged on `dd422df`. The design is not signed off.
+`make signoff` of `dd422df` from an empty build, run pass-16, ended SIGNOFF OPEN: 29 checks pass, and the one open check is routing, whose failing item (top_layer) stands under a tool row of the pending list (below). Only SIGNOFF PASS signs the design off.
 
-- Run pass-14 is the latest run: `make signoff` in a clean checkout of `e769b17`, on a build whose earlier stages were made by the same stage inputs in runs pass-7 (synthesis to the tree), pass-9 (balance to detailed route) and pass-12 (ECO rounds); the stage history is in `runs/pass14.rst`.
+- Run pass-16 (`runs/pass16.rst`) is the release run: 9,986 s from an empty build, exit status 0. Its GDS is byte for byte run pass-14's; the figures below name pass-16 where it measured them again.
+- Main has moved on from the release: the hold stage (`d8abb1c`) and the place stage (`beec968`) have changed, measured only in trials (section Open).
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func, slow corner, 5% OCV, 0.25 ns uncertainty | slack 0 at 8.333 ns | +0.030 ns (sign-off) | pass-14, `e769b17` |
-| setup, other modes and corners | slack 0 | met (sign-off) | pass-14 |
-| hold, every mode and corner, 0.05 ns uncertainty | slack 0 | fast +0.023 ns (func, shift, capture), typical +0.054 ns, slow +0.087 ns (sign-off) | pass-14 |
-| clock insertion, clk pad to every sink, every corner | 3.5 ns | slow 3.499 ns, typical 2.283 ns, fast 1.577 ns (`make clock_final`, sign-off's extraction) | pass-14 |
-| clock skew, every corner | 0.6 ns | slow 0.450 ns, typical 0.331 ns, fast 0.255 ns | pass-14 |
-| port budgets, board loads 10 pF | as specified | clocks, sdc, constrained, exceptions, electrical PASS (sign-off) | pass-14 |
-| throughput, eight windows open | at most 60 cycles a sample | 57 (bench `workload`) | pass-14 |
-| utilisation of the core, final | 50 to 54% | 51.9% (48.0% placed) | pass-14 |
-| die area | 9.33 to 9.91 mm2 | 9.70 mm2 (3,114.72 um square) | pass-14 |
-| signal wiring | Metal1 to Metal5 | 119,461 signal nets, none above Metal5 (`make def-layers`); sign-off's routing top_layer item: tool row | pass-14 |
-| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 (sign-off) | pass-14 |
-| DRC extra rules | clean | drc 3 of 3 on pass-14's GDS (8,634 s, `runs/pass14/drc_extra.txt`) | pass-14 |
-| static IR drop at full load | 1.6% | VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%); sign-off ir PASS | pass-14 |
-| standard-cell power, no station assigned | 15% of full load | 7.0% (3.508 of 50.169 mW) | pass-14 |
-| standard-cell power, two stations in window | 35% of full load | 26.9% (13.471 mW) | pass-14 |
-| flops behind clock gates, at most two gates | 90% | 98.9% of 8,981 | pass-14 |
-| bank enabled only in window or re-alignment | no other cycle | BANK ENABLE PASS | pass-14 |
-| full scan, four chains | chains flush | four chains of 2,242 flops, FLUSH PASS | pass-14 |
-| pin list against the final DEF | 59 pads | PIN CHECK PASS | pass-14 |
-| placed cells | about 32,000 (estimate) | 110,523 at placement, 120,002 in the final layout (no fill, decap or tap); 95,924 logic cells and 8,981 flops at synthesis (specification, Size) | pass-14 |
-| power, full load | reported | 67.649 mW: cells 50.169 (clock network 17.517), SRAM 0.575, pads 16.906 mW | pass-14 |
-| `make signoff` wall time, clean checkout | 6.5 h | stage sum 4 h 23 min (pass-7's stages to the tree, pass-9's to the routed extraction, pass-12's ECO rounds, pass-14's hold stage and final stages), sign-off run 4,453 s, own checks and views 1,359 s: 5 h 59 min in all, not one uninterrupted run | pass-14 |
+| setup, func, slow corner, 5% OCV, 0.25 ns uncertainty | slack 0 at 8.333 ns | +0.030 ns (sign-off) | pass-16, `dd422df` |
+| setup, other modes and corners | slack 0 | met (sign-off) | pass-16 |
+| hold, every mode and corner, 0.05 ns uncertainty | slack 0 | fast +0.023 ns (func, shift, capture), typical +0.054 ns, slow +0.087 ns (sign-off) | pass-16 |
+| clock insertion, clk pad to every sink, every corner | 3.5 ns | slow 3.499 ns, typical 2.283 ns, fast 1.577 ns (`make clock_final`, sign-off's extraction) | pass-16 |
+| clock skew, every corner | 0.6 ns | slow 0.450 ns, typical 0.331 ns, fast 0.255 ns | pass-16 |
+| port budgets, board loads 10 pF | as specified | clocks, sdc, constrained, exceptions, electrical PASS (sign-off) | pass-16 |
+| throughput, eight windows open | at most 60 cycles a sample | 57 (bench `workload`) | pass-16 |
+| utilisation of the core, final | 50 to 54% | 51.9% (48.0% placed) | pass-16 |
+| die area | 9.33 to 9.91 mm2 | 9.70 mm2 (3,114.72 um square) | pass-16 |
+| signal wiring | Metal1 to Metal5 | 119,461 signal nets, none above Metal5 (`make def-layers`); sign-off's routing top_layer item: tool row | pass-16 |
+| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 (sign-off) | pass-16 |
+| DRC extra rules | clean | drc 3 of 3 on pass-14's GDS, the same bytes as pass-16's (8,634 s, `runs/pass14/drc_extra.txt`) | pass-14 |
+| static IR drop at full load | 1.6% | VDD 5.46 mV (0.455%), VSS 4.90 mV (0.408%); sign-off ir PASS | pass-16 |
+| standard-cell power, no station assigned | 15% of full load | 7.0% (3.508 of 50.169 mW) | pass-16 |
+| standard-cell power, two stations in window | 35% of full load | 26.9% (13.471 mW) | pass-16 |
+| flops behind clock gates, at most two gates | 90% | 98.9% of 8,981 | pass-16 |
+| bank enabled only in window or re-alignment | no other cycle | BANK ENABLE PASS | pass-16 |
+| full scan, four chains | chains flush | four chains of 2,242 flops, FLUSH PASS | pass-16 |
+| pin list against the final DEF | 59 pads | PIN CHECK PASS | pass-16 |
+| placed cells | about 32,000 (estimate) | 110,523 at placement, 120,002 in the final layout (no fill, decap or tap); 95,924 logic cells and 8,981 flops at synthesis (specification, Size) | pass-16 |
+| power, full load | reported | 67.649 mW: cells 50.169 (clock network 17.517), SRAM 0.575, pads 16.906 mW | pass-16 |
+| `make signoff` wall time, clean checkout, empty build | 6.5 h | 9,986 s (2 h 46 min): stages to the final extraction 7,048 s, sign-off run 2,876 s, own checks and views beside its later checks | pass-16, `dd422df` |
 
 ## Closed
 
-- Setup and hold in every mode and corner on pass-14's final layout (sign-off slack 57 of 57): func setup at the slow corner +0.030 ns, hold at the fast corner +0.023 ns. Pass-13's hold miss at `scan_in[2]` (-0.032 ns) is repaired by the hold stage on sign-off's extraction of ECO round 2's database (`61a55bc`); that path now reads +0.216 ns. The pending row cric:slack is removed (`e769b17`).
-- rtl check: 7 of 7 in pass-14's sign-off run, which runs alone since `22e0a70`; pass-13's failure beside the own checks and views did not recur in a full sign-off run alone on pass-13's database (probe-13f, `runs/pass13.rst`).
-- Clock insertion and skew at every corner on sign-off's extraction of pass-14's final layout (slow 3.499 ns, 0.450 ns); DR-7 closed.
-- Routing (five of six items), extraction, antenna, electrical limits, port budgets, clocks, constraints, DRC 3 of 3, LVS 24 of 24, IR (sign-off, pass-14).
-- DRC extra rules on pass-14's final GDS: 3 of 3, 8,634 s (`runs/pass14/drc_extra.txt`).
-- Own checks on pass-14's final layout: clock report, utilisation 51.9%, DEF layers, flush, gated flops, bank enables, power ratios, pin check (`runs/pass14/`).
-- Bench 16 of 16, coverage, mutants (2 of 2 items), equivalence, gate-level simulation and faults (sign-off, pass-14).
-- ECO round run time: 30 min and 49 min in pass-12 against 92 min and 108 min in pass-7 (`52487ea`, `b3658f7`).
+- Release run: `make signoff` of `dd422df` in a clean checkout with an empty build, run pass-16: exit status 0 in 9,986 s against 6.5 h; SIGNOFF OPEN with only the routing tool row open; own checks and views pass (`runs/pass16.rst`).
+- Setup and hold in every mode and corner on the release layout (sign-off slack 57 of 57, pass-16): func setup at the slow corner +0.030 ns, hold at the fast corner +0.023 ns. Pass-13's hold miss at `scan_in[2]` (-0.032 ns) is repaired by the hold stage on sign-off's extraction of ECO round 2's database (`61a55bc`); that path reads +0.216 ns. The pending row cric:slack is removed (`e769b17`).
+- rtl check: 7 of 7 in pass-16's sign-off run, alone up to its end (1,376 s); pass-13's failure beside the own checks and views did not recur in a full sign-off run alone on pass-13's database (probe-13f, `runs/pass13.rst`).
+- Clock insertion and skew at every corner on sign-off's extraction of the release layout (slow 3.499 ns, 0.450 ns; pass-16); DR-7 closed.
+- Routing (five of six items), extraction, antenna, electrical limits, port budgets, clocks, constraints, DRC 3 of 3, LVS 24 of 24, IR (sign-off, pass-16).
+- DRC extra rules on pass-14's final GDS, the same bytes as pass-16's: 3 of 3, 8,634 s (`runs/pass14/drc_extra.txt`).
+- Own checks on the release layout: clock report, utilisation 51.9%, DEF layers, flush, gated flops, bank enables, power ratios, pin check (`runs/pass16/`).
+- Bench 16 of 16, coverage, mutants (2 of 2 items), equivalence, gate-level simulation and faults (sign-off, pass-16).
 - The extractions between stages stop the flow unless sign-off's parasitics check passes (`afcdc25`).
+- Every flow script that a stage sources is in that stage's content stamp (`make stage-inputs`, in `make ci`; `5f6882a`).
 - Reset tests (`make reset-tests`), four-state reset check (`make xprop`), floorplan check and its fault test, pin list and its check.
 - Design review rows DR-1 to DR-9 and R2-1 to R2-5 (Design review table).
-- Hand-off views built by `make views` on pass-14's final database (Liberty check PASS).
+- Hand-off views built by `make views` in pass-16 (Liberty check PASS).
 - `.ci/run` (`make ci`) in a fresh clone of `f983b38` with an empty build and an empty HOME: exit 0, 1,344 s on 4 cores beside other runs (the place stage with trial-16b's change).
 
 ## Open
 
-- Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d on pass-14's final database); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
-- Run time: no single uninterrupted `make signoff` from an empty build has ended yet. Pass-15 (`dd422df`, empty build) reached the end of fill in 11,390 s, every database byte-identical to pass-14's, and was ended by a machine restart (`runs/pass15.rst`). Pass-16 repeats it. DRT-1231 stops and antenna reroutes still cost up to one detailed route each.
-- Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]` in pass-14's layout, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns.
-- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On pass-14's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). No `make signoff` has run it; the release candidate `dd422df` precedes it.
-- The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
-- Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
+- Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d in pass-16); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
+- Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]` in the release layout, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns.
+- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On the release's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). No `make signoff` has run it.
 - Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four (release layout; timing met).
 - The place stage on main since `beec968` moves the turned banks' cells back by that offset, holds every cell on an SRAM net in its bank strip and puts tie cells beside their pins. In trial-16b (`runs/trial16b.rst`) the SRAM nets' half-perimeters fall from 251,316 to 99,109 um and global route wirelength from 9.91 to 9.27 m; hold after global route improves (fast +0.024 to +0.039 ns); setup WNS after global route reads -0.348 ns against -0.198 ns, on an engine path whose cells the change does not move. No detailed route has used it.
+- The worst setup paths end at the engine's bank-bus write registers, which global placement leaves up to 1.3 mm from their logic. Moving them beside their drivers cost reset recovery (trial-16c, `runs/trial16c.rst`, not taken).
+- The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
+- Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
+- DRT-1231 stops and antenna reroutes can each cost up to one more detailed route. Pass-16's logs hold no DRT-1231; ECO round 2 took its antenna violations from 5 nets to 0 in two reroutes.
 
 ## Release
 
-None is tagged.
-The release candidate is commit `e769b17`. Its `make signoff`, run pass-14 (`runs/pass14.rst`), ended SIGNOFF OPEN: 29 checks pass; routing is open on its top_layer item alone, under the pending tool row cric:routing:top_layer. The design is not signed off: only SIGNOFF PASS signs it off.
-The own checks and the hand-off views of that run pass.
-That run's build was not empty at its start: it held pass-7's, pass-9's and pass-12's stage databases, made by the same stage inputs (content stamps). v1.0 is tagged on the commit whose `make signoff` runs from an empty build.
+Release 1.0 is tag `v1.0` on commit `dd422df`.
+Its `make signoff`, in a clean checkout with an empty build, is run pass-16 (`runs/pass16.rst`): 9,986 s, exit status 0, verdict SIGNOFF OPEN. 29 checks pass; routing is open on its top_layer item alone, under the pending tool row cric:routing:top_layer.
+The design is not signed off: only SIGNOFF PASS signs it off.
+The own checks and the hand-off views of that run pass. The figures in Targets and results are that run's.
 
 | miss | best figure | cause |
 |---|---|---|
-| routing top_layer (sign-off) | 38 nets above Metal5, all of them the bond pads' TopMetal2 pins; no routed signal wire or via above Metal5 (own DEF layer check, pass-14) | the check counts the kit bond pads' pins as wiring (tool row) |
-| `make signoff` from an empty build in one run | not run; parts sum to 5 h 59 min against 6.5 h | the parts were made in runs pass-7, pass-9, pass-12 and pass-14 |
+| routing top_layer (sign-off) | 38 nets above Metal5, all of them the bond pads' TopMetal2 pins; no routed signal wire or via above Metal5 (own DEF layer check, pass-16) | the check counts the kit bond pads' pins as wiring (tool row) |
 
 ## Build and test
 
