@@ -77,7 +77,7 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 Release 1.0 is tag `v1.0` on commit `dd422df`.
 Its `make signoff`, in a clean checkout with an empty build, is run pass-16 (`runs/pass16.rst`): 9,986 s, exit status 0, verdict SIGNOFF OPEN. 29 checks pass; routing is open on its top_layer item alone, under the pending tool row cric:routing:top_layer.
 The design is not signed off: only SIGNOFF PASS signs it off.
-The own checks and the hand-off views of that run pass. The figures in Targets and results are that run's.
+The own checks and the hand-off views of that run pass. The figures in Targets and results are that run's, but for the DRC extra rules, run on pass-14's GDS, the same bytes.
 
 | miss | best figure | cause |
 |---|---|---|
