@@ -18,66 +18,8 @@ set block [ord::get_db_block]
 # Memories) and held there as a fence. Global placement runs before the fences exist: with them it leaves
 # the other cells unspread and diverges (GPL-0307).
 set bank_strip_depth 40.0
-
-# Global placement sees every pin of an SRAM turned by 90 or 270 degrees at (+(W - H) / 2, -(W - H) / 2)
-# from its place, W and H the SRAM's unturned width and height: it takes the turned instance's centre
-# from its unturned size (probe-16a: 296.57 um, tie cells and bank logic of stations 0, 3, 6, 7 that far off).
-# This is the offset to take back from the cells that it placed by those pins.
-proc gpl_turn_offset {sram} {
-  if {[$sram getOrient] ni {R90 R270}} {
-    return {0.0 0.0}
-  }
-  set master [$sram getMaster]
-  set half_diff [expr {([um [$master getWidth]] - [um [$master getHeight]]) / 2.0}]
-  return [list $half_diff [expr {-$half_diff}]]
-}
-
-# A tie cell goes beside the one pin that it holds, as repair_tie_fanout placed it before global placement.
-proc place_tie_by_its_pin {tie} {
-  foreach iterm [$tie getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load getInst] ne $tie} {
-        lassign [$load getAvgXY] ok x y
-        set box [$tie getBBox]
-        $tie setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-        return
-      }
-    }
-  }
-}
-
-# A bank's strip holds its interface logic (instance names under the bank) and every other cell on an SRAM
-# signal net: global placement buffers some of those nets (place*), and outside the strip those buffers
-# stayed where it had put them (probe-16a: 70 to 79 a bank at stations 0, 1, 3, 6, 7).
-proc bank_strip_members {sram prefix} {
-  set members {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {$inst ne $sram && [string first $prefix [$inst getName]] == 0} {
-      dict set members $inst 1
-    }
-  }
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst ne $sram && ![$inst isFixed]} {
-        dict set members $inst 1
-      }
-    }
-  }
-  return [dict keys $members]
-}
-
 foreach sram [sram_insts] {
   set station [station_of $sram]
-  lassign [gpl_turn_offset $sram] gpl_dx gpl_dy
   lassign [list [um [[$sram getBBox] xMin]] [um [[$sram getBBox] yMin]] [um [[$sram getBBox] xMax]] [um [[$sram getBBox] yMax]]] sx0 sy0 sx1 sy1
   switch [$sram getOrient] {
     R0 { set strip [list $sx0 [expr {$sy0 - $bank_strip_depth}] $sx1 $sy0] }
@@ -91,18 +33,20 @@ foreach sram [sram_insts] {
   set group [odb::dbGroup_create $region bank_$station]
   set prefix "u_core.gen_station\\\[$station\\\].u_bank."
   lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
-  foreach inst [bank_strip_members $sram $prefix] {
+  foreach inst [$block getInsts] {
+    if {$inst eq $sram || [string first $prefix [$inst getName]] != 0} {
+      continue
+    }
     # Tie cells hold the SRAM's unused pins (207 a bank) and have no timing. Held in the strip, they stack
     # at the pin edge and the legaliser found no site for one (DPL-0017, run pass-5); outside the group it
     # places all of them.
     if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      place_tie_by_its_pin $inst
       continue
     }
     $group addInst $inst
     set box [$inst getBBox]
-    set x [expr {min(max([um [$box xMin]] - $gpl_dx, $strip_x0), $strip_x1 - [um [$box getDX]])}]
-    set y [expr {min(max([um [$box yMin]] - $gpl_dy, $strip_y0), $strip_y1 - [um [$box getDY]])}]
+    set x [expr {min(max([um [$box xMin]], $strip_x0), $strip_x1 - [um [$box getDX]])}]
+    set y [expr {min(max([um [$box yMin]], $strip_y0), $strip_y1 - [um [$box getDY]])}]
     $inst setLocation [dbu $x] [dbu $y]
   }
 }

@@ -101,3 +101,4 @@ trial-16b,beec968,3_place,8,110382,,,47.9,-0.048,-0.12,0.433,0,,1535621,"place s
 trial-16c,554d504,3_place,8,110373,,,48.0,-0.136,-1.08,,0,,1536902,"not taken: engine bus_din registers moved onto their first driving gate after global placement (on f983b38): clk-group setup -0.048 -> -0.026 ns but reset recovery -0.136 ns at 14 bank and bus registers (+0.099 in trial-16b); record runs/trial16c.rst",244
 pass-16,dd422df,final_parasitics,8,120002,95924,2388.96,51.9,,,,,,1759906,"make signoff from an empty build, stages synthesis to final extraction; every stage 0.49 to 0.70 of pass-15 (new host); GDS md5 2fe2a5550ebf (pass-14, pass-15); clock final slow 3.499/0.450 ns, typ 2.283/0.331, fast 1.577/0.255 (PASS); record runs/pass16.rst",7048
 pass-16,dd422df,signoff,8,120002,95924,2388.96,51.9,0.030,0.00,0.023,0,PASS,1759906,"SIGNOFF OPEN: 29 pass; open only routing (top_layer tool row); slack 57 of 57; rtl 7 of 7 alone; drc 3/3; lvs 24/24; own checks and views PASS; make signoff wall 9,986 s; record runs/pass16.rst",2876
+trial-16d,22a9c1a,signoff,8,119862,95924,2388.96,51.8,0.0134,0.00,0.0364,0,PASS,1757500,"main flow (place change beec968, hold change d8abb1c) from pass-16 global placement through make signoff: SIGNOFF FAIL (clocks: slew 171.26 ps > 150 ps at one leaf pin, typical); own clock slow insertion 3.525 ns > 3.5 (skew 0.533); other own checks PASS; place change taken off main; record runs/trial16d.rst",3252

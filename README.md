@@ -13,7 +13,7 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 `make signoff` of `dd422df` from an empty build, run pass-16, ended SIGNOFF OPEN: 29 checks pass, and the one open check is routing, whose failing item (top_layer) stands under a tool row of the pending list (below). Only SIGNOFF PASS signs the design off.
 
 - Run pass-16 (`runs/pass16.rst`) is the release run: 9,986 s from an empty build, exit status 0. Its GDS is byte for byte run pass-14's; the figures below name pass-16 where it measured them again.
-- Main has moved on from the release: the hold stage (`d8abb1c`) and the place stage (`beec968`) have changed, measured only in trials (section Open).
+- Main has moved on from the release: the hold stage has changed (`d8abb1c`), measured only in trials (section Open). A place-stage change (`beec968`) was taken off again after its full trial failed the clock checks (trial-16d).
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
 
 ## Targets and results
@@ -64,9 +64,9 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 
 - Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d in pass-16); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
 - Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]` in the release layout, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns.
-- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On the release's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). No `make signoff` has run it.
+- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On the release's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). In trial-16d, a full `make signoff` of main's flow on another placement, it gives +0.036 ns with 2 hold buffers. No `make signoff` has run it on the release's placement.
 - Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four (release layout; timing met).
-- The place stage on main since `beec968` moves the turned banks' cells back by that offset, holds every cell on an SRAM net in its bank strip and puts tie cells beside their pins. In trial-16b (`runs/trial16b.rst`) the SRAM nets' half-perimeters fall from 251,316 to 99,109 um and global route wirelength from 9.91 to 9.27 m; hold after global route improves (fast +0.024 to +0.039 ns); setup WNS after global route reads -0.348 ns against -0.198 ns, on an engine path whose cells the change does not move. No detailed route has used it.
+- A place-stage change (`beec968`: the turned banks' cells moved back by that offset, every cell on an SRAM net held in its bank strip, tie cells beside their pins) cut the SRAM nets' half-perimeters from 251,316 to 99,109 um and the routed wire from 7.92 to 7.29 m (trials 16b and 16d). Its full run, trial-16d (`runs/trial16d.rst`), ended SIGNOFF FAIL on clocks: one leaf pin's slew at 171 ps against 150 ps at the typical corner, and the own report's slow insertion at 3.525 ns against 3.5 ns. The release meets both by under 20 ps. The change is off main (`flow/place.tcl` as at the release) until the tree stages hold a margin there.
 - The worst setup paths end at the engine's bank-bus write registers, which global placement leaves up to 1.3 mm from their logic. Moving them beside their drivers cost reset recovery (trial-16c, `runs/trial16c.rst`, not taken).
 - The ECO rounds name weak-driver buffers with names that start with a digit; the final stage renames them (`a7dbfc5`).
 - Mutant survivors 2 and 11 change power only; control survivor 110 (station 5's win_next stuck at 1 in the kzero read) reaches no port and has no better test.
