@@ -125,3 +125,8 @@ Not done
 * The engine-to-bus path of 1.3 mm is in both builds; the change does not touch it.
 * Station 0's SRAM nets stay longer than stations 2, 5, 6 and 7 (23,511 um); not traced.
 * The worst bank reset recovery moves from station 1 (+0.185 ns) to station 0 (+0.099 ns): station 0's registers now spread along its whole 784 um pin edge in place of its lower end.
+
+Later
+-----
+
+* Trial-16d (``runs/trial16d.rst``) ran this placement through ``make signoff``: SIGNOFF FAIL on clocks (one leaf pin's slew, 171 ps against 150 ps) and the own clock report's slow insertion (3.525 ns against 3.5 ns). The change was taken off main.
