@@ -58,7 +58,7 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 - Reset tests (`make reset-tests`), four-state reset check (`make xprop`), floorplan check and its fault test, pin list and its check.
 - Design review rows DR-1 to DR-9 and R2-1 to R2-5 (Design review table).
 - Hand-off views built by `make views` in pass-16 (Liberty check PASS).
-- `.ci/run` (`make ci`) in a fresh clone of `f983b38` with an empty build and an empty HOME: exit 0, 1,344 s on 4 cores beside other runs (the place stage with trial-16b's change).
+- `.ci/run` (`make ci`) in a fresh clone of `d00f67f` with an empty build and an empty HOME: exit 0, 1,146 s (the place stage as at the release).
 
 ## Open
 
