@@ -33,7 +33,7 @@
       "+test=workload",
       "+test=idle",
       "+test=two",
-      "+test=one",
+      "+test=one +then=cancelled_reservation",
       "+test=carry +then=held_grant",
       "+test=first_window",
       "+test=orders",

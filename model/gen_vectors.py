@@ -675,8 +675,76 @@ def held_grant_run():
     return Scenario("held_grant", last_start + HELD_TAIL, packets, voices=voices, seed=24, check=check)
 
 
+# C-9, C-3, C-4: a reservation cancelled by its station's UNASSIGN or ASSIGN in the frame in which another
+# station's TIMING is decided. The other station is granted and its re-alignment runs on its own bank from k = 1;
+# a later apply of the cancelled station, inside that run, leaves the run alone (byte 14 bit 4).
+# Case U: station 2 reserves (o < n), station 2's UNASSIGN applies at station 0's decision, ASSIGN of 2 in the run.
+# Case A: station 4 reserves, station 4's ASSIGN applies at station 1's decision, ASSIGN of 4 again in the run.
+CANCEL_RESERVERS = (2, 4)
+CANCEL_GRANTED = (0, 1)
+CANCEL_GROUP_STARTS = {2: 40, 0: 80, 4: 120, 1: 160}
+CANCEL_DELAYS = {2: 58, 0: 40, 4: 180, 1: 160}
+CANCEL_LATER = 63               # the reserving station's new start, after its old start
+CANCEL_NEW_FRACTION = {2: 14, 0: 36, 4: 22, 1: 50}
+CANCEL_ASSIGN_LEAD = 38         # an ASSIGN or UNASSIGN is sent this many samples before it applies
+CANCEL_TIMING_SENT = 660        # after both first windows of case U have closed
+CANCEL_TIMING_SPACING = 8
+CANCEL_TIMING_STATED = 720      # S of every TIMING: pulse 0 has opened, pulse 1 is selected
+CANCEL_REAPPLY = 42             # the cancelled station's next apply, samples into the granted run
+CANCEL_TAIL = 560               # the granted window of case A and the frames after it
+
+
+def cancelled_reservation_run():
+    old = {station: CANCEL_GROUP_STARTS[station] + CANCEL_DELAYS[station] + model.PULSE_SPACING
+           for station in CANCEL_GROUP_STARTS}
+    cases = [(CANCEL_RESERVERS[index], CANCEL_GRANTED[index]) for index in range(len(CANCEL_RESERVERS))]
+
+    def check(result):
+        starts = [(event.station, event.count) for event in result.events if event.name == "realign_start"]
+        expect(starts == [(granted, old[granted]) for _, granted in cases],
+               f"cancelled_reservation: the granted stations re-align at their decisions {starts}")
+        for reserver, granted in cases:
+            expect(event_list(result, "grant", reserver, "start") == [(old[reserver], old[reserver] + CANCEL_LATER)],
+                   f"cancelled_reservation: station {reserver} reserves the resampler")
+            expect(old[reserver] < old[granted] < old[reserver] + CANCEL_LATER,
+                   f"cancelled_reservation: station {granted} is decided inside station {reserver}'s reservation")
+            expect(event_list(result, "reservation_stop", reserver) == [old[granted]],
+                   f"cancelled_reservation: station {reserver}'s apply cancels its reservation at {old[granted]}")
+            expect(event_list(result, "grant", granted, "realign") == [(old[granted], True)],
+                   f"cancelled_reservation: station {granted} granted with the resampler")
+            run = range(old[granted], old[granted] + model.REALIGN_FRAMES)
+            busy = [record_at(result, sample).realign_busy for sample in run]
+            expect(all(busy), f"cancelled_reservation: byte 14 bit 4 set through station {granted}'s run")
+            expect(not record_at(result, run[-1] + 1).realign_busy,
+                   f"cancelled_reservation: byte 14 bit 4 clear after station {granted}'s run")
+            reapply = [count for count in event_list(result, "assign", reserver) if count in run[1:]]
+            expect(reapply == [old[granted] + CANCEL_REAPPLY],
+                   f"cancelled_reservation: station {reserver} applies again inside station {granted}'s run")
+    packets = []
+    for station, group_start in CANCEL_GROUP_STARTS.items():
+        packets.append(assign(group_start - CANCEL_ASSIGN_LEAD, station, CANCEL_DELAYS[station], group_start,
+                              mu=14 + station % 4, alpha=station % 3))
+    for index, station in enumerate(CANCEL_GROUP_STARTS):
+        later = CANCEL_LATER if station in CANCEL_RESERVERS else 0
+        packets.append(timing(CANCEL_TIMING_SENT + CANCEL_TIMING_SPACING * index, station,
+                              CANCEL_DELAYS[station] + later, CANCEL_NEW_FRACTION[station], CANCEL_TIMING_STATED))
+    (u_reserver, u_granted), (a_reserver, a_granted) = cases
+    packets.append(unassign(old[u_granted] - CANCEL_ASSIGN_LEAD, u_reserver, old[u_granted]))
+    reapply_u = old[u_granted] + CANCEL_REAPPLY
+    packets.append(assign(reapply_u - CANCEL_ASSIGN_LEAD, u_reserver, CANCEL_DELAYS[u_reserver], reapply_u))
+    packets.append(assign(old[a_granted] - CANCEL_ASSIGN_LEAD, a_reserver, CANCEL_DELAYS[a_reserver],
+                          old[a_granted]))
+    reapply_a = old[a_granted] + CANCEL_REAPPLY
+    packets.append(assign(reapply_a - CANCEL_ASSIGN_LEAD, a_reserver, CANCEL_DELAYS[a_reserver], reapply_a))
+    packets.sort(key=lambda packet: packet.cnv)
+    voices = {station: voice(station, 3000.0 + 400.0 * station) for station in CANCEL_GROUP_STARTS}
+    return Scenario("cancelled_reservation", old[a_granted] + CANCEL_TAIL, packets, voices=voices, seed=25,
+                    check=check)
+
+
 SCENARIOS = [workload_run, idle_run, two_run, one_run, carry_run, first_window_run, orders_run, count_run,
-             host_errors_run, reset_run, retime_run, contention_run, fifo_depth_run, held_grant_run]
+             host_errors_run, reset_run, retime_run, contention_run, fifo_depth_run, held_grant_run,
+             cancelled_reservation_run]
 
 
 # BUILD

@@ -769,6 +769,7 @@ def test_vector_files_round_trip(tmp_path):
 @pytest.mark.parametrize("name, keep", [
     ("fifo_depth", lambda packets: [packets[0], model.make_packet(packets[1].cnv, packets[1].data, 17, flash=True)]),
     ("held_grant", lambda packets: [packet for packet in packets if packet.cnv < 400]),
+    ("cancelled_reservation", lambda packets: [packet for packet in packets if packet.cnv < 2000]),
 ])
 def test_new_scenario_checks_fail_on_wrong_stimulus(tmp_path, name, keep):
     print(f"{name}: its intent check fails when its stimulus no longer does what the run is for")

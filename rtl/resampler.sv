@@ -190,7 +190,9 @@ module resampler #(
   assign start_next = (reserve_kept & reserve_due) | (grant_kept & grant_due);
   assign continue_next = run_kept & (run_frame != LAST_FRAME);
   assign busy_next = start_next | continue_next;
-  assign start_station = reserved ? reserve_station : grant_station;
+  // C-9: a reservation cancelled by its station's apply in this frame no
+  // longer counts, so the granted station starts the run.
+  assign start_station = reserve_kept ? reserve_station : grant_station;
 
   assign decision_running = continue_next | (reserve_kept & reserve_due);
   assign decision_start = continue_next ? run_start : reserve_start;
@@ -227,8 +229,8 @@ module resampler #(
       if (start_next) begin
         run_station <= start_station;
         run_start <= next_sample;
-        run_phase <= reserved ? reserve_phase : grant_phase;
-        run_shift <= reserved ? reserve_shift : grant_shift;
+        run_phase <= reserve_kept ? reserve_phase : grant_phase;
+        run_shift <= reserve_kept ? reserve_shift : grant_shift;
         run_frame <= '0;
       end else if (running) begin
         run_frame <= run_frame + 1'b1;
