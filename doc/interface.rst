@@ -152,6 +152,7 @@ The chip samples ``host_frm`` and ``host_dat[7:0]`` at every rising ``host_clk``
 Each rising edge with ``host_frm`` at 1 takes one byte.
 A packet is one run of bytes with ``host_frm`` at 1.
 Packets are separated by at least one rising edge with ``host_frm`` at 0.
+``host_clk`` may stop after ``rst_n`` rises and between packets, after the edge that samples ``host_frm`` at 0.
 Multi-byte fields are sent most significant byte first.
 The last byte is a checksum chosen so that the sum of all bytes of the packet, the checksum included, is 0 modulo 256 (H-2).
 Byte 0 is the header, with the type in bits [7:4] and the station in bits [3:0] (H-1).
@@ -294,7 +295,8 @@ The receiver samples byte q at the ``olink_clk`` rise that starts cycle 4q+4, th
 Byte 14 is sampled at the ``olink_clk`` rise that starts cycle 0 of the next frame.
 ``olink_frm`` is 1 with byte 0 only, from the edge that starts cycle 1 to the edge that starts cycle 5 (O-3).
 Output frames follow each other without an idle byte.
-In frames 0 and 1, ``olink_clk`` runs and ``olink_frm`` and ``olink_dat`` stay 0 (O-4).
+In frames 0 and 1, ``olink_clk`` runs and no output frame is sent (O-4).
+``olink_frm`` and ``olink_dat`` stay 0 until the edge that starts cycle 1 of frame 2 (O-4).
 The output frame sent in frame f carries sample f - 2 (F-5).
 The first output frame after reset carries sample count 0.
 
@@ -357,7 +359,8 @@ An ASSIGN applying at sample a has these effects.
 * The empty flag is set. Every replica word the station reads counts as zero until its first complete window ends (T-7).
 * The pending TIMING of the station is deleted if S is earlier than a, and kept otherwise (C-4).
 * A kept TIMING loses its deferred mark (C-4). A kept TIMING that was deferred selects the first pulse of the new group, which is granted without the resampler (C-9).
-* A re-alignment that the station runs or has reserved stops before the frame of a. Its refresh writes that fall in the frame of a are cancelled (C-4).
+* A re-alignment that the station runs or has reserved stops before the frame of a (C-4).
+* The station's refresh writes left from the frame before a that fall in the frame of a are cancelled (C-4). A window that opens at a writes its words.
 
 An UNASSIGN applying at sample a unassigns the station (C-3).
 An open window closes at a.
@@ -393,7 +396,7 @@ The decision for the selected pulse is made at sample min(n, o) (C-8).
      - C-11, Q-4, R-2
    * - Refused
      - F' differs from F, the empty flag is clear, and the resampler is not free for n
-     - The window opens at o with the old timing. The TIMING stays pending, marked deferred, for later pulses.
+     - The window opens at o with the old timing unless a newer TIMING selects the pulse. The TIMING stays pending, marked deferred, for later pulses.
      - C-8
 
 A granted TIMING with n later than o holds the pulse until n.
@@ -451,6 +454,7 @@ Only the two reset synchronisers are bypassed.
 The FIFO pointer synchronisers and the core-ready synchroniser stay in their paths and run on ``clk``.
 ``host_clk`` is then unused, and frame 0 starts at the first rising ``clk`` edge after ``rst_n`` rises.
 The host receiver arms at the third rising ``clk`` edge after ``rst_n`` rises, if ``host_frm`` is 0.
+The decoder timing of H-7 holds with ``clk`` edges in place of ``host_clk`` edges (X-6).
 There are four chains, from ``scan_in[c]`` to ``scan_out[c]``.
 Their order and length are fixed when the chains are stitched and are not part of this interface.
 The SRAM contents are not on any chain.
@@ -503,9 +507,13 @@ The decoder gives one verdict at a time, so two packets never meet in one cycle.
      - TIMING of a station whose earlier TIMING is granted for a pulse that has not opened yet
      - The pulse opens at the first TIMING's n with its timing. The second TIMING is decided at a later pulse.
      - C-7, C-8
+   * - IC-8a
+     - TIMING of a station whose earlier TIMING was refused for a pulse that has not opened yet
+     - The second TIMING may select that pulse (C-7).
+     - C-7, C-8
    * - IC-9
      - ASSIGN or UNASSIGN applying while the station's window is open
-     - The window closes at the apply sample. Its mask bit is 0 from that sample unless a new window opens there. Refresh writes of the station that fall in the frame of the apply sample are cancelled, and the LFSR still steps.
+     - The window closes at the apply sample. Its mask bit is 0 from that sample unless a new window opens there. The station's refresh writes left from the frame before the apply sample that fall in the frame of the apply sample are cancelled, and the LFSR still steps. A window that opens at the apply sample writes its words.
      - C-2, C-3, C-4, R-4
    * - IC-10
      - ASSIGN or UNASSIGN applying while the station runs or has reserved a re-alignment

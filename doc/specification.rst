@@ -145,6 +145,7 @@ Host link and packets
 The host link carries bytes on ``host_dat[7:0]`` at the rising edge of ``host_clk`` (25 MHz) while ``host_frm`` is 1.
 A packet is one run of bytes with ``host_frm`` at 1.
 Packets are separated by at least one ``host_clk`` cycle with ``host_frm`` at 0.
+``host_clk`` may stop after ``rst_n`` rises and between packets, after the edge that samples ``host_frm`` at 0.
 Multi-byte fields are sent most significant byte first.
 
 .. list-table::
@@ -243,7 +244,7 @@ Commands
    * - C-3
      - UNASSIGN applies: the station is unassigned. An open window closes. An unassigned station opens no window and its bank is never enabled.
    * - C-4
-     - When an ASSIGN or UNASSIGN applies at sample a, the station's pending TIMING is deleted if its S is earlier than a and kept otherwise. An ASSIGN clears the deferred mark of the TIMING that it keeps. A deferred TIMING has S not later than the new start of a pulse of the old group, so a kept one selects the first pulse of the new group (C-7), which is granted without the resampler while the empty flag is set (C-9): the mark would change no outcome. A re-alignment that the station runs or holds a reservation for is stopped before the frame of a, so that its bank sees no access from the start of that frame. Refresh writes of the station that fall in the frame of a are cancelled.
+     - When an ASSIGN or UNASSIGN applies at sample a, the station's pending TIMING is deleted if its S is earlier than a and kept otherwise. An ASSIGN clears the deferred mark of the TIMING that it keeps. A deferred TIMING has S not later than the new start of a pulse of the old group, so a kept one selects the first pulse of the new group (C-7), which is granted without the resampler while the empty flag is set (C-9): the mark would change no outcome. A re-alignment that the station runs or holds a reservation for is stopped before the frame of a, so that its bank sees no access from the start of that frame. The station's refresh writes left from the frame before a that fall in the frame of a are cancelled. A window that opens at a writes its words.
    * - C-5
      - A TIMING is stored in the station as its pending TIMING, replacing an earlier pending one and its deferred mark. A TIMING accepted in cycles 0 to 44 is stored at the end of the next cycle. A TIMING accepted in cycles 45 to 59 is stored in cycle 0 or 1 of the next frame, in arrival order: the timers decide the next frame's window starts from cycle 46 on and need a steady pending TIMING. The delay never makes a TIMING miss its new start: the late check (H-12) puts S at least 8 samples after the count of the frame that takes the packet, and the TIMING joins the decisions for the frames that process that count plus 2 and later. A pending TIMING never applies to an unassigned station.
    * - C-6
@@ -251,7 +252,7 @@ Commands
    * - C-7
      - The selected pulse is the first pulse j, not yet opened, whose new start n = base(j) + D' is not earlier than S and is at least 513 samples after the station's last window start. After an ASSIGN, G0 - 513 counts as the last window start until the station opens a window: the ASSIGN has closed any earlier window at G0 and cancelled its refresh writes in the frame of G0 (C-2, C-4), so the bank is free for a window from G0 on. Every n not earlier than G0 then meets the rule. Pulses before the selected pulse open with the old timing.
    * - C-8
-     - The decision for pulse j is made at sample min(n, o), where o = base(j) + D is its old start. If the TIMING is granted, pulse j opens at n with the new timing and the pending TIMING is cleared. If it is refused, pulse j opens at o with the old timing and the pending TIMING stays for later pulses, marked deferred.
+     - The decision for pulse j is made at sample min(n, o), where o = base(j) + D is its old start. If the TIMING is granted, pulse j opens at n with the new timing and the pending TIMING is cleared. If it is refused, pulse j opens at o with the old timing unless a newer TIMING selects it, and the pending TIMING stays for later pulses, marked deferred.
    * - C-9
      - A TIMING is granted if F' equals F, or the station's empty flag is set, or the resampler can start the station at n: no other station holds a reservation, any running re-alignment has ended before n (its start plus 74 frames is not later than n), and no other station with a higher priority asks in the same frame.
    * - C-10
@@ -449,7 +450,7 @@ Output link
    * - O-3
      - ``olink_frm`` is 1 with byte 0 only.
    * - O-4
-     - Frames 0 and 1 after reset send no output frame: ``olink_frm`` and ``olink_dat`` stay 0.
+     - Frames 0 and 1 after reset send no output frame. ``olink_frm`` and ``olink_dat`` stay 0 until the edge that starts cycle 1 of frame 2.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,7 @@ Reset
    * - X-5
      - There is no reset of one domain alone. A reset in mid-traffic drops the packet in flight and the output frame in flight.
    * - X-6
-     - In test mode (``test_mode`` = 1) the two reset synchronisers are bypassed, so ``rst_n`` resets every register directly, and the host domain runs on ``clk``. The FIFO pointer synchronisers and the core-ready synchroniser stay in their paths and run on ``clk``: with one clock they are two-stage delays, tested through the scan chains like any other register. The host receiver arms at the third rising ``clk`` edge after ``rst_n`` rises.
+     - In test mode (``test_mode`` = 1) the two reset synchronisers are bypassed, so ``rst_n`` resets every register directly, and the host domain runs on ``clk``. The FIFO pointer synchronisers and the core-ready synchroniser stay in their paths and run on ``clk``: with one clock they are two-stage delays, tested through the scan chains like any other register. The host receiver arms at the third rising ``clk`` edge after ``rst_n`` rises. The decoder timing of H-7 holds with ``clk`` edges in place of ``host_clk`` edges.
 
 Clock gating
 ============
