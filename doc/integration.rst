@@ -112,8 +112,12 @@ Board loads and port budgets
      - func
      - output delay 0 to 10 ns against ``adc_sclk``
      - PB-4
-   * - ``scan_in[3:0]``, ``scan_en`` in
+   * - ``scan_in[3:0]`` in
      - shift
+     - 0 to 10 ns after ``clk`` rises (50 ns period)
+     - PB-5
+   * - ``scan_en`` in
+     - capture; held by case analysis in func (0) and shift (1)
      - 0 to 10 ns after ``clk`` rises (50 ns period)
      - PB-5
    * - ``scan_out[3:0]`` out
@@ -125,7 +129,9 @@ Board loads and port budgets
      - asynchronous; ``test_mode`` is static
      - PB-7
 
-* Sign-off's port budget and slack checks pass on the final layout of release 1.0 (run pass-16) in every mode and corner (slack 57 of 57). Setup in func mode at the slow corner has +0.030 ns; hold at the fast corner has +0.023 ns (``gen_station[2]``'s SRAM ``A_DIN[37]``) in func, shift and capture.
+* Sign-off's port budget and slack checks pass on the final layout of release 1.0 (run pass-16) in every mode and corner (slack 57 of 57).
+  Release 1.0's constraints hold ``scan_en`` by case analysis in every mode, so its PB-5 budget is not timed in that run.
+  Capture mode on main leaves ``scan_en`` free with its PB-5 input delays; no layout run has measured it yet. Setup in func mode at the slow corner has +0.030 ns; hold at the fast corner has +0.023 ns (``gen_station[2]``'s SRAM ``A_DIN[37]``) in func, shift and capture.
 * The Liberty models of release 1.0's final database (runs pass-14 and pass-16) give ``olink_dat[0]`` a clock-to-output delay of 12.167 ns (slow), 7.540 ns (typical) and 5.112 ns (fast), at 10 pF (``build/flow/reports/views_liberty.rpt``; pass-7: 10.978, 6.838 and 4.689 ns).
 
 Test mode and the scan procedure
@@ -167,8 +173,8 @@ Procedure:
 2. Set ``scan_en`` to 1 and run ``clk`` at 50 ns.
 3. Drive ``scan_in[3:0]`` 0 to 10 ns after each ``clk`` rise. Strobe ``scan_out[3:0]`` at least 10 ns before the next rise.
 4. Shift for the longest chain, 2,242 cycles in runs pass-6, pass-7, pass-13, pass-14 and pass-16.
-5. Set ``scan_en`` to 0 and give the capture cycles at 50 ns.
-6. Set ``scan_en`` to 1 and shift the captured state out while the next pattern shifts in.
+5. Set ``scan_en`` to 0, 0 to 10 ns after a ``clk`` rise (PB-5), and give the capture cycles at 50 ns.
+6. Set ``scan_en`` to 1, 0 to 10 ns after a ``clk`` rise, and shift the captured state out while the next pattern shifts in.
 
 ``scan_en`` at 1 opens every clock gate and makes every scan flip-flop load from its chain.
 Functional inputs and outputs carry no data during shift.

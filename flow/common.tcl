@@ -71,6 +71,22 @@ proc read_mode_sdc {mode} {
   read_sdc $::env(FLOW_DIR)/cric_$mode.sdc
 }
 
+# SCAN ENABLE IN THE REPAIR STAGES
+# The stages repair in func mode with scan_en free, so that the chains' shift paths get hold repair.
+# scan_en itself is timed as capture mode times it: 0 to 10 ns after a clk rise at the pin (PB-5), so its
+# paths to every SE and TE pin get hold repair too. Its setup belongs to the 50 ns test period, which
+# capture mode times; at the func period a 10 ns input delay has no meaning.
+set scan_en_min_ns 0.0                          ;# PB-5
+set scan_en_max_ns 10.0                         ;# PB-5
+proc free_scan_enable {} {
+  global scan_en_min_ns scan_en_max_ns
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_input_delay -clock clk -min $scan_en_min_ns $port
+  set_input_delay -clock clk -max $scan_en_max_ns $port
+  set_false_path -setup -from $port
+}
+
 proc sram_insts {} {
   global sram_master
   set found {}

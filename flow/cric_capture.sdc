@@ -10,8 +10,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Stuck-at capture: the test clock mux clocks the host domain from clk, so host and core paths are ordinary clk paths.
+# scan_en is left free here: the tester drops it after the last shift edge and raises it after capture (PB-5),
+# so its paths to every SE and TE pin are timed in this mode. With scan_en free the shift paths are timed
+# here as well, at the same 50 ns period as in shift mode.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -25,8 +27,9 @@ set_load 10.0 [all_outputs]                     ;# pF
 set_max_fanout 8 [current_design]
 
 # SCAN PORTS
-set_input_delay -clock clk -max 10.0 [get_ports scan_in*]
-set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
+# PB-5: scan_in and scan_en change 0 to 10 ns after a clk rise at the pins.
+set_input_delay -clock clk -max 10.0 [get_ports {scan_in* scan_en}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay -clock clk -max 10.0 [get_ports scan_out*]
 set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 

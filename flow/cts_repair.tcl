@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # scan_en is left free in the flow, so the chains' shift paths get hold repair too.
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 report_checks -path_delay max -scenes $setup_corner -digits 3 > $report_dir/cts_setup_before_repair.rpt
 

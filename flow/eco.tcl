@@ -13,7 +13,7 @@ read_db $eco_input
 read_kit 0
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_flow_dont_use
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5

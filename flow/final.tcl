@@ -38,16 +38,12 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
 # HAND-OFF VIEWS
-# Netlist without fill cells, abstract, constraints of each mode, and nominal parasitics.
+# Netlist without fill cells, abstract and nominal parasitics. The constraints of each mode are written
+# by make views, one mode a session (flow/views_sdc.tcl).
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
   $build_dir/6_final_pg.v
 write_abstract_lef $build_dir/6_final.lef
-set ::clock_tree_built 1
-foreach mode {func shift capture} {
-  read_mode_sdc $mode
-  write_sdc $build_dir/6_final_$mode.sdc
-}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef

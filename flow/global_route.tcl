@@ -4,7 +4,7 @@ read_db $build_dir/4_cts.odb
 read_kit 0
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_flow_rc
 set_flow_dont_use
 set_dont_use [get_lib_cells sg13g2_buf_1]

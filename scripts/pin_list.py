@@ -88,8 +88,7 @@ BUDGETS = [
     ("olink_dat[[]*]", delay_budget("output", 0.0, 14.0, "olink_clk", "func",
                                     f"taken {PORT_MULTICYCLE} clk periods after launch", "PB-3, O-2")),
     ("scan_in[[]*]", delay_budget("input", 0.0, 10.0, "clk", "shift", "", "PB-5")),
-    ("scan_en", delay_budget("input", 0.0, 10.0, "clk", "shift", "not timed, every mode sets it by case analysis",
-                             "PB-5", timed=False)),
+    ("scan_en", delay_budget("input", 0.0, 10.0, "clk", "capture", "case analysis 0 func, 1 shift", "PB-5")),
     ("scan_out[[]*]", delay_budget("output", 0.0, 10.0, "clk", "shift", "", "PB-6")),
     ("rst_n", Budget("none", "all", f"asynchronous assertion, release within one clk period "
                      f"(max delay {CLK_PERIOD_NS:g} ns func, {SHIFT_PERIOD_NS:g} ns shift and capture)", "PB-7, X-1")),

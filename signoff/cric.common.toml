@@ -96,6 +96,12 @@ output_ns = [0.0, 10.0]
 name = "scan_in*"
 input_ns = [0.0, 10.0]
 
+# scan_en is held by case analysis in func (0) and shift (1); capture mode leaves it free and times it.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 10.0]

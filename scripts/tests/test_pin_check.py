@@ -23,8 +23,8 @@ SDC = {mode: REPOSITORY / "flow" / f"cric_{mode}.sdc" for mode in ("func", "shif
 
 # Kermesite-CRIC specification, Pins: pads a side, signal and supply.
 SIDE_COUNTS = {"west": 10, "north": 16, "east": 14, "south": 19}
-# The 38 signal pads less the four clocks, rst_n, test_mode and scan_en.
-TIMED_PORTS = 31
+# The 38 signal pads less the four clocks, rst_n and test_mode.
+TIMED_PORTS = 32
 WRONG_CNV_BUDGET = "output delay 0 to 12 ns before adc_sclk rises"
 
 
@@ -241,12 +241,17 @@ def test_clocks_match_the_mode_constraints():
 
 
 def test_untimed_inputs_match_the_mode_constraints():
-    print("CHECK rst_n has a max delay of one clk period and test_mode and scan_en are set by case analysis, "
-          "in every mode")
-    case_values = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("1", "0")}
+    print("CHECK rst_n has a max delay of one clk period and test_mode is set by case analysis in every mode; "
+          "scan_en is set by case analysis in func and shift, and left free with port delays in capture")
+    case_values = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("1", None)}
     for mode, (test_mode, scan_en) in case_values.items():
         text = SDC[mode].read_text()
         assert "set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period" in text, mode
         assert f"set_case_analysis {test_mode} [get_ports test_mode]" in text, mode
-        assert f"set_case_analysis {scan_en} [get_ports scan_en]" in text, mode
-        assert "scan_en" not in " ".join(port for port, *_ in sdc_port_delays(mode)), mode
+        delayed = "scan_en" in " ".join(port for port, *_ in sdc_port_delays(mode))
+        if scan_en is None:
+            assert not re.search(r"^set_case_analysis \S+ \[get_ports scan_en\]", text, re.M), mode
+            assert delayed, mode
+        else:
+            assert f"set_case_analysis {scan_en} [get_ports scan_en]" in text, mode
+            assert not delayed, mode

@@ -25,7 +25,7 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 | hold, every mode and corner, 0.05 ns uncertainty | slack 0 | fast +0.023 ns (func, shift, capture), typical +0.054 ns, slow +0.087 ns (sign-off) | pass-16 |
 | clock insertion, clk pad to every sink, every corner | 3.5 ns | slow 3.499 ns, typical 2.283 ns, fast 1.577 ns (`make clock_final`, sign-off's extraction) | pass-16 |
 | clock skew, every corner | 0.6 ns | slow 0.450 ns, typical 0.331 ns, fast 0.255 ns | pass-16 |
-| port budgets, board loads 10 pF | as specified | clocks, sdc, constrained, exceptions, electrical PASS (sign-off) | pass-16 |
+| port budgets, board loads 10 pF | as specified | clocks, sdc, constrained, exceptions, electrical PASS (sign-off); `scan_en` held by case analysis in every mode there, so its PB-5 budget was not timed | pass-16 |
 | throughput, eight windows open | at most 60 cycles a sample | 57 (bench `workload`) | pass-16 |
 | utilisation of the core, final | 50 to 54% | 51.9% (48.0% placed) | pass-16 |
 | die area | 9.33 to 9.91 mm2 | 9.70 mm2 (3,114.72 um square) | pass-16 |
