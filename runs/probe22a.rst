@@ -1,0 +1,45 @@
+Probe-22a: scan_en in capture mode after the clock tree stage
+=============================================================
+
+Question: whether the clock tree stage's hold repair meets ``scan_en``'s PB-5 budget (0 to 10 ns after a ``clk`` rise at the pin) at every SE and TE pin, once capture mode times it and the repair stages free it with its input delays (``77b0c7b``).
+Database: ``4_cts.odb`` of a trial build of ``94f6754`` with the working tree of ``77b0c7b``'s flow (the stages from the clock tree repair on used ``free_scan_enable``).
+Script: ``runs/probe22a/scan_en_timing.tcl``: capture mode, one corner a session, placement parasitics, read only.
+Outputs: ``runs/probe22a/cts_<corner>.txt``.
+
+Clock tree repair stage (``flow/cts_repair.tcl``, three corners in one session)
+-------------------------------------------------------------------------------
+
+* ``repair_timing -hold`` found 4,608 hold endpoints and inserted 193 hold buffers, among them a chain of ``sg13g2_dlygate4sd3_1`` cells behind ``u_pad_scan_en``.
+* Its worst hold, -6.890 ns at ``olink_dat[3]``, is the forwarded-clock figure that the three-corner session gives at this stage in every run (pass-1 -7.178 ns, pass-7 -6.785 ns); the later stages make those ports false for hold and sign-off judges them one corner at a time.
+
+scan_en in capture mode (probe)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - scan_en endpoints timed
+     - worst hold slack, ns
+     - hold endpoints under 0.05 ns
+     - worst setup slack, ns
+   * - slow_1p08V_125C
+     - 9,101
+     - +1.380
+     - 0
+     - +32.629
+   * - typ_1p20V_25C
+     - 9,101
+     - +0.634
+     - 0
+     - +35.300
+   * - fast_1p32V_m40C
+     - 9,101
+     - +0.255
+     - 0
+     - +36.753
+
+* Worst hold path at the fast corner: ``scan_en`` to ``gen_station[0].u_bank.sram_din[60]_reg/SCE``, arrival 2.021 ns through the pad, six delay cells and three fanout buffers, against a clock arrival of 1.828 ns.
+* The worst hold of the whole capture mode at this stage is at ``scan_in[0]`` (-1.570 ns fast, -2.974 ns slow), as in earlier runs: the stages before the ECO rounds leave ``scan_in`` hold to them.
+
+Not measured here: routed parasitics. The full run pass-17 measures ``scan_en`` in sign-off's slack and port budget checks.
