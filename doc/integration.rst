@@ -289,7 +289,7 @@ The build needs the ``signoff`` command, Yosys with read_slang, OpenROAD, Verila
    * - ``make synth floorplan place``
      - synthesis, floorplan with pads, SRAMs and grid, and placement, each saving its database under ``build/flow/``
    * - ``make scan cts global_route route eco eco2 hold final gds``
-     - scan stitching, clock tree, routing, two ECO rounds on sign-off's extraction, a hold stage on sign-off's extraction of the second round, a clock leaf stage (a repeater for each register clock pin over 800 um from its leaf driver), final database, sealed and filled GDS
+     - scan stitching, clock tree, routing, two ECO rounds on sign-off's extraction, a hold stage on sign-off's extraction of the second round, a final ECO stage (clock leaf repeaters, setup and hold repair), final database, sealed and filled GDS
    * - ``make views``
      - the hand-off views above
    * - ``make own-checks``

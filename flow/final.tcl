@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build_dir/5_6_clock_leaf.odb
+read_db $build_dir/5_6_final_eco.odb
 read_kit 0
 # FLOW_THREADS pins the stage's thread count, for a trial run beside another run on the machine.
 if {[info exists ::env(FLOW_THREADS)]} {

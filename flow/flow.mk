@@ -53,13 +53,13 @@ HOLD_INPUTS := $(FLOW_BUILD)/5_4_eco.odb $(HOLD_SPEF) $(FLOW_DIR)/common.tcl $(F
 # The final clock report reads sign-off's extraction of the final database, one SPEF a corner.
 FINAL_PARASITICS := $(FLOW_BUILD)/final_parasitics
 FINAL_SPEF := $(foreach corner,$(CORNER_NAMES),$(FINAL_PARASITICS)/parasitics/$(corner).spef)
-# The clock leaf stage gives a register clock pin far from its leaf driver a repeater.
-CLOCK_LEAF_INPUTS := $(FLOW_BUILD)/5_5_hold.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl \
-  $(FLOW_DIR)/clock_leaf.tcl $(FLOW_DIR)/cric_shift.sdc
-FINAL_INPUTS := $(FLOW_BUILD)/5_6_clock_leaf.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
+# The final ECO stage: clock leaf repeaters, then setup and hold repair on the hold stage's extraction.
+FINAL_ECO_INPUTS := $(FLOW_BUILD)/5_5_hold.odb $(HOLD_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl \
+  $(FLOW_DIR)/final_eco.tcl $(FLOW_DIR)/cric_func.sdc
+FINAL_INPUTS := $(FLOW_BUILD)/5_6_final_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
 CLOCK_REPORT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/cric_shift.sdc
 
-.PHONY: synth floorplan global_place place scan cts global_route route eco eco2 hold clock_leaf final clock_cts clock_final clean FORCE
+.PHONY: synth floorplan global_place place scan cts global_route route eco eco2 hold final_eco final clock_cts clock_final clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 global_place: $(FLOW_BUILD)/3_1_global_place.odb
@@ -71,7 +71,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 eco2: $(FLOW_BUILD)/5_4_eco.odb
 hold: $(FLOW_BUILD)/5_5_hold.odb
-clock_leaf: $(FLOW_BUILD)/5_6_clock_leaf.odb
+final_eco: $(FLOW_BUILD)/5_6_final_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 clock_cts: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_cts_$(corner).rpt)
 clock_final: $(foreach corner,$(CORNER_NAMES),$(FLOW_BUILD)/reports/clock_final_$(corner).rpt)
@@ -134,8 +134,8 @@ $(FLOW_BUILD)/hold_parasitics.inputs: $(FLOW_BUILD)/5_4_eco.odb FORCE
 $(FLOW_BUILD)/hold.inputs: $(HOLD_INPUTS) FORCE
 	$(call stamp,$(HOLD_INPUTS))
 
-$(FLOW_BUILD)/clock_leaf.inputs: $(CLOCK_LEAF_INPUTS) FORCE
-	$(call stamp,$(CLOCK_LEAF_INPUTS))
+$(FLOW_BUILD)/final_eco.inputs: $(FINAL_ECO_INPUTS) FORCE
+	$(call stamp,$(FINAL_ECO_INPUTS))
 
 $(FLOW_BUILD)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
@@ -234,8 +234,8 @@ $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/eco2.inputs
 $(FLOW_BUILD)/5_5_hold.odb: $(FLOW_BUILD)/hold.inputs
 	$(TIMED) 5_5_hold $(OPENROAD) -no_init -exit $(FLOW_DIR)/hold_eco.tcl > $(FLOW_BUILD)/logs/5_5_hold.log 2>&1
 
-$(FLOW_BUILD)/5_6_clock_leaf.odb: $(FLOW_BUILD)/clock_leaf.inputs
-	$(TIMED) 5_6_clock_leaf $(OPENROAD) -no_init -exit $(FLOW_DIR)/clock_leaf.tcl > $(FLOW_BUILD)/logs/5_6_clock_leaf.log 2>&1
+$(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/final_eco.inputs
+	$(TIMED) 5_6_final_eco $(OPENROAD) -no_init -exit $(FLOW_DIR)/final_eco.tcl > $(FLOW_BUILD)/logs/5_6_final_eco.log 2>&1
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(TIMED) 6_final $(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1

@@ -97,7 +97,7 @@ It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayou
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/gen_taps.py` | regenerates the resampler tap ROM `rtl/resampler_taps.svh` |
 | `make synth floorplan place` | the flow stages, each saving its database under `build/flow/` |
-| `make scan cts global_route route eco eco2 hold clock_leaf final gds` | the back-end stages: scan stitching, clock tree (tree, balance, repair), routing, two ECO rounds on sign-off's extraction, a hold stage on sign-off's extraction of the second round, a clock leaf stage (a repeater for each register clock pin over 800 um from its leaf driver), final views, sealed and filled GDS |
+| `make scan cts global_route route eco eco2 hold final_eco final gds` | the back-end stages: scan stitching, clock tree (tree, balance, repair), routing, two ECO rounds on sign-off's extraction, a hold stage on sign-off's extraction of the second round, a final ECO stage (a repeater for each register clock pin over 800 um from its leaf driver, setup repair with a 0.05 ns margin and hold repair on the hold stage's extraction), final views, sealed and filled GDS |
 | `make views` | the hand-off views of the final database under `build/views/` (Integration notes, Hand-off views) |
 | `make clock_cts clock_final` | the project's clock insertion and skew report at each corner, after the tree and on the final layout |
 | `make flush gated-flops utilisation def-layers bank-enable power-runs power-ratio density pin-check` | the project's own checks on the final layout (`make own-checks` runs them all) |
