@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/weak_drivers.tcl
 
 # FINAL ECO STAGE
 # The last ECO on the routed database, after the hold stage, in one routing pass:
@@ -9,7 +10,7 @@ source $::env(FLOW_DIR)/eco_common.tcl
 #    u_core.u_engine.bus_addr[17]_reg sat 1,117 um from its leaf driver; sign-off's clock check on ECO
 #    round 1's database read 232.17 ps of clock-pin slew there at the typical corner, against 150 ps, and
 #    it was the only pin over. The next farthest register clock pins, 687 to 747 um away, were under.
-# 2. Setup repair on sign-off's extraction of ECO round 2's database, with a margin. ECO round 2 repairs on
+# 2. Setup repair on sign-off's extraction of ECO round 2's database, with a margin, weak drivers buffered. ECO round 2 repairs on
 #    estimates for the nets that it changes: in run pass-17 it read +0.001 ns at the slow corner, and
 #    sign-off's extraction of its database read -0.021 ns (gen_station[2].u_sta_timer.rs_req_reg/D) and
 #    -0.005 ns (u_engine.gen_refresh_lane[0].lane_part[17]_reg/D).
@@ -164,10 +165,25 @@ foreach entry $far {
 }
 reload_parasitics_after_repair
 add_line "clock leaf repeaters: [llength $far]"
-# Sizing only, as in the ECO rounds (flow/eco.tcl: buffering strung rebuffer chains on run pass-5).
+# As in the ECO rounds (flow/eco.tcl): sizing, one buffer behind each weak driver on a path under the margin,
+# sizing again. At commit 8c88995 (sizing alone, nominal layer RC) the stage read +0.036 ns and sign-off
+# -0.0007 ns at gen_station[2].u_sta_timer.rs_req_reg/D, whose path keeps an sg13g2_nand4_1 into 50.9 fF
+# (0.94 ns slew) and an sg13g2_xnor2_1 into 61.8 fF (0.82 ns): cells with no larger size. Setup repair
+# estimates new and resized cells' nets at the ECO rounds' 1.25 of nominal layer RC, hold repair at 1.0.
+set_correlated_rc $rc_nominal_scale
+reload_parasitics_after_repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering
 reload_parasitics_after_repair
 add_line "repair_timing -setup, margin $setup_margin"
+set weak_slack_limit $setup_margin
+set weak_count [buffer_weak_drivers $setup_corner $eco_name]
+reload_parasitics_after_repair
+add_line "$weak_count weak drivers buffered"
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering
+reload_parasitics_after_repair
+add_line "repair_timing -setup again"
+set_correlated_rc 1.0
+reload_parasitics_after_repair
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 reload_parasitics_after_repair
 add_line "repair_timing -hold, margin $hold_margin"

@@ -55,7 +55,7 @@ FINAL_PARASITICS := $(FLOW_BUILD)/final_parasitics
 FINAL_SPEF := $(foreach corner,$(CORNER_NAMES),$(FINAL_PARASITICS)/parasitics/$(corner).spef)
 # The final ECO stage: clock leaf repeaters, then setup and hold repair on the hold stage's extraction.
 FINAL_ECO_INPUTS := $(FLOW_BUILD)/5_5_hold.odb $(HOLD_SPEF) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl \
-  $(FLOW_DIR)/final_eco.tcl $(FLOW_DIR)/cric_func.sdc
+  $(FLOW_DIR)/final_eco.tcl $(FLOW_DIR)/weak_drivers.tcl $(FLOW_DIR)/cric_func.sdc
 FINAL_INPUTS := $(FLOW_BUILD)/5_6_final_eco.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cric_func.sdc
 CLOCK_REPORT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/cric_shift.sdc
 
