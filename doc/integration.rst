@@ -131,7 +131,7 @@ Board loads and port budgets
 
 * Sign-off's port budget and slack checks pass on the final layout of release 1.0 (run pass-16) in every mode and corner (slack 57 of 57).
   Release 1.0's constraints hold ``scan_en`` by case analysis in every mode, so its PB-5 budget is not timed in that run.
-  Capture mode on main leaves ``scan_en`` free with its PB-5 input delays; no layout run has measured it yet. Setup in func mode at the slow corner has +0.030 ns; hold at the fast corner has +0.023 ns (``gen_station[2]``'s SRAM ``A_DIN[37]``) in func, shift and capture.
+  Capture mode on main leaves ``scan_en`` free with its PB-5 input delays. On the final layout of run pass-17 its 9,101 SE and TE endpoints meet hold by +0.288 ns (fast), +0.543 ns (typical) and +1.044 ns (slow), and setup by +32.7 ns or more, on sign-off's extraction (probe-22a); sign-off's port budget check passes with it. Setup in func mode at the slow corner has +0.030 ns; hold at the fast corner has +0.023 ns (``gen_station[2]``'s SRAM ``A_DIN[37]``) in func, shift and capture.
 * The Liberty models of release 1.0's final database (runs pass-14 and pass-16) give ``olink_dat[0]`` a clock-to-output delay of 12.167 ns (slow), 7.540 ns (typical) and 5.112 ns (fast), at 10 pF (``build/flow/reports/views_liberty.rpt``; pass-7: 10.978, 6.838 and 4.689 ns).
 
 Test mode and the scan procedure

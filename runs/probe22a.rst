@@ -42,4 +42,34 @@ scan_en in capture mode (probe)
 * Worst hold path at the fast corner: ``scan_en`` to ``gen_station[0].u_bank.sram_din[60]_reg/SCE``, arrival 2.021 ns through the pad, six delay cells and three fanout buffers, against a clock arrival of 1.828 ns.
 * The worst hold of the whole capture mode at this stage is at ``scan_in[0]`` (-1.570 ns fast, -2.974 ns slow), as in earlier runs: the stages before the ECO rounds leave ``scan_in`` hold to them.
 
-Not measured here: routed parasitics. The full run pass-17 measures ``scan_en`` in sign-off's slack and port budget checks.
+On the final layout of run pass-17
+----------------------------------
+
+The same script on pass-17's ``6_final.odb`` with sign-off's extraction of each corner (``final_parasitics``), outputs ``runs/probe22a/final17_<corner>.txt``.
+Pass-18 changes 10 cells in its final ECO stage; this probe was not run on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - scan_en endpoints timed
+     - worst hold slack, ns
+     - hold endpoints under 0.05 ns
+     - worst setup slack, ns
+   * - slow_1p08V_125C
+     - 9,101
+     - +1.044
+     - 0
+     - +32.740
+   * - typ_1p20V_25C
+     - 9,101
+     - +0.543
+     - 0
+     - +35.632
+   * - fast_1p32V_m40C
+     - 9,101
+     - +0.288
+     - 0
+     - +37.169
+
+Sign-off's port budget check (sdc, 30 of 30) holds the capture mode's ``scan_en`` input delays to PB-5, and its slack check times those paths in capture mode at every corner (pass-17: 56 of 57, the one miss a func setup path).

@@ -102,3 +102,5 @@ trial-16c,554d504,3_place,8,110373,,,48.0,-0.136,-1.08,,0,,1536902,"not taken: e
 pass-16,dd422df,final_parasitics,8,120002,95924,2388.96,51.9,,,,,,1759906,"make signoff from an empty build, stages synthesis to final extraction; every stage 0.49 to 0.70 of pass-15 (new host); GDS md5 2fe2a5550ebf (pass-14, pass-15); clock final slow 3.499/0.450 ns, typ 2.283/0.331, fast 1.577/0.255 (PASS); record runs/pass16.rst",7048
 pass-16,dd422df,signoff,8,120002,95924,2388.96,51.9,0.030,0.00,0.023,0,PASS,1759906,"SIGNOFF OPEN: 29 pass; open only routing (top_layer tool row); slack 57 of 57; rtl 7 of 7 alone; drc 3/3; lvs 24/24; own checks and views PASS; make signoff wall 9,986 s; record runs/pass16.rst",2876
 trial-16d,22a9c1a,signoff,8,119862,95924,2388.96,51.8,0.0134,0.00,0.0364,0,PASS,1757500,"main flow (place change beec968, hold change d8abb1c) from pass-16 global placement through make signoff: SIGNOFF FAIL (clocks: slew 171.26 ps > 150 ps at one leaf pin, typical); own clock slow insertion 3.525 ns > 3.5 (skew 0.533); other own checks PASS; place change taken off main; record runs/trial16d.rst",3252
+pass-17,77b0c7b,hold,8,,,2388.96,,-0.021,-0.03,0.051,0,,,"make signoff from an empty build to the hold stage (stage inputs unchanged through c1da2cd); hold stage on sign-off's extraction of ECO round 2: setup -0.021 ns (rs_req_reg), hold fast 0.042 to 0.051 ns, 2 hold buffers; sign-off clocks on ECO round 1's database FAIL 15/18 (232.17 ps at bus_addr[17]_reg/CLK); record runs/pass17.rst",7768
+pass-17,8c88995,signoff,8,119664,,2388.96,51.8,-0.000672,0.00,0.0502,0,PASS,1756729,"continued from the final ECO stage (clock leaf repeater, sizing): SIGNOFF FAIL: 28 pass; slack 56/57 (setup func slow -0.000672 ns at rs_req_reg); routing open (tool row); clocks 18/18; drc 3/3; lvs 24/24; rtl 7/7; own checks PASS (clock slow 3.464/0.467 ns); scan_en capture hold fast +0.288 ns (probe-22a); record runs/pass17.rst",

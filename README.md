@@ -11,9 +11,13 @@ The chip has 59 pads, eight SRAMs and a 120 MHz core clock.
 
 Release 1.0 is tagged on `dd422df`. The design is not signed off.
 `make signoff` of `dd422df` from an empty build, run pass-16, ended SIGNOFF OPEN: 29 checks pass, and the one open check is routing, whose failing item (top_layer) stands under a tool row of the pending list (below). Only SIGNOFF PASS signs the design off.
+Release 1.0 has two faults that main repairs: the resampler starts a re-alignment on a cancelled reservation's station when that station's ASSIGN or UNASSIGN applies in another station's decision frame (C-9), and its constraints leave `scan_en` untimed in every mode (PB-5).
 
-- Run pass-16 (`runs/pass16.rst`) is the release run: 9,986 s from an empty build, exit status 0. Its GDS is byte for byte run pass-14's; the figures below name pass-16 where it measured them again.
-- Main has moved on from the release: the hold stage has changed (`d8abb1c`), measured only in trials (section Open). A place-stage change (`beec968`) was taken off again after its full trial failed the clock checks (trial-16d).
+- Main since `94f6754`: a new run takes the granted station when the reservation is cancelled in the decision frame (bench run `cancelled_reservation`, which fails on release 1.0's RTL from frame 2121).
+- Main since `77b0c7b`: capture mode times `scan_en` with its PB-5 input delays (0 and 10 ns against `clk`), sign-off's port budgets list it, and the repair stages repair its hold; the final stage writes no per-mode SDC files (`make views` writes one mode a session).
+- Main since `c1da2cd`: a final ECO stage after the hold stage adds a repeater for each register clock pin over 800 um from its leaf driver, sizes and buffers for setup with a 0.05 ns margin and repairs hold, on sign-off's extraction of ECO round 2's database.
+- Run pass-17 (`runs/pass17.rst`): `make signoff` of `77b0c7b` from an empty build up to the hold stage, continued at `8c88995` from the final ECO stage: SIGNOFF FAIL, 28 checks pass, slack 56 of 57 (func setup at the slow corner -0.000672 ns at one endpoint), routing open on the tool row; clocks 18 of 18, drc 3 of 3, lvs 24 of 24, rtl 7 of 7; own checks pass.
+- Run pass-18 (`runs/pass18.rst`): pass-17's build up to the hold stage, `make signoff` continued at `c1da2cd` from the final ECO stage. It had not ended at this commit; no figure of it stands here.
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
 
 ## Targets and results
@@ -43,6 +47,23 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 | power, full load | reported | 67.649 mW: cells 50.169 (clock network 17.517), SRAM 0.575, pads 16.906 mW | pass-16 |
 | `make signoff` wall time, clean checkout, empty build | 6.5 h | 9,986 s (2 h 46 min): stages to the final extraction 7,048 s, sign-off run 2,876 s, own checks and views beside its later checks | pass-16, `dd422df` |
 
+### Main: runs pass-17 and pass-18
+
+The table above is release 1.0's (run pass-16). These are main's figures.
+
+| target | limit | pass-17 (`8c88995`) | pass-18 (`c1da2cd`) |
+|---|---|---|---|
+| setup, func, slow corner | slack 0 | -0.000672 ns at `gen_station[2].u_sta_timer.rs_req_reg/D`, 1 of 18,818 endpoints (sign-off FAIL) | not ended |
+| hold, every mode and corner | slack 0 | +0.0502 ns (sign-off) | not ended |
+| `scan_en` in capture mode, PB-5 | slack 0 at every SE and TE pin | hold +0.288 ns fast, +0.543 typical, +1.044 slow; setup +32.7 ns; 9,101 endpoints (probe-22a on the final layout, sign-off's extraction); sign-off sdc 30 of 30 | not ended |
+| clock-pin slew, typical | 150 ps | clocks 18 of 18 (sign-off) | not ended |
+| clock insertion and skew | 3.5 ns, 0.6 ns | slow 3.464 / 0.467 ns, typical 2.225 / 0.298, fast 1.513 / 0.201 | not ended |
+| utilisation of the core, final | 50 to 54% | 51.8% (47.9% placed) | not ended |
+| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 | not ended |
+| standard-cell power, idle and two stations | 15%, 35% of full load | 7.2%, 27.2% of 49.652 mW | not ended |
+| own checks (flush, gated flops, bank enables, DEF layers, pin check, Liberty) | pass | PASS | not ended |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL (slack); routing open on the tool row | not ended |
+
 ## Closed
 
 - Release run: `make signoff` of `dd422df` in a clean checkout with an empty build, run pass-16: exit status 0 in 9,986 s against 6.5 h; SIGNOFF OPEN with only the routing tool row open; own checks and views pass (`runs/pass16.rst`).
@@ -58,13 +79,19 @@ Release 1.0 is tagged on `dd422df`. The design is not signed off.
 - Reset tests (`make reset-tests`), four-state reset check (`make xprop`), floorplan check and its fault test, pin list and its check.
 - Design review rows DR-1 to DR-9 and R2-1 to R2-5 (Design review table).
 - Hand-off views built by `make views` in pass-16 (Liberty check PASS).
-- `.ci/run` (`make ci`) in a fresh clone of `d00f67f` with an empty build and an empty HOME: exit 0, 1,146 s (the place stage as at the release).
+- `.ci/run` (`make ci`) in a fresh clone of `8bef65b` with an empty build and an empty HOME: exit 0, 1,447 s. The later commits change the stages after placement, which CI does not run, and the documents; their model and own-check tests and the stage-input check pass locally (201 tests).
+- Resampler arbitration (C-9, C-3, C-4): a new run takes the granted station when the reserving station's ASSIGN or UNASSIGN applies in the decision frame (`94f6754`). Bench run `cancelled_reservation` (an UNASSIGN and an ASSIGN case, each with a later apply of the cancelled station inside the granted run) fails on release 1.0's RTL from frame 2121 and passes on main; sign-off bench 16 of 16 in pass-17.
+- `scan_en` timed as PB-5 makes it, in capture mode (`77b0c7b`): on pass-17's final layout its 9,101 endpoints meet hold by +0.288 ns at the fast corner and setup by +32.7 ns (probe-22a, `runs/probe22a.rst`); sign-off's port budget and constraint checks pass with it.
+- The final stage no longer writes per-mode SDC files from one session (`77b0c7b`); `make views` writes each mode in a session of its own.
 
 ## Open
 
 - Routing top_layer: sign-off counts the 38 bond pads' TopMetal2 pins as wiring above Metal5 (pending row cric:routing:top_layer, a tool row; tried again with signoff 1.6d in pass-16); the own DEF layer check stands in (`make def-layers`, PASS). This keeps the verdict at SIGNOFF OPEN.
 - Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]` in the release layout, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns.
-- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. On the release's ECO round 2 database it gives +0.034 ns at the fast corner (trial-15b, `runs/trial15b.rst`: hold and final stages, then sign-off's parasitics and slack checks only). In trial-16d, a full `make signoff` of main's flow on another placement, it gives +0.036 ns with 2 hold buffers. No `make signoff` has run it on the release's placement.
+- The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. In run pass-17 it took the fast corner from +0.042 to +0.051 ns with 2 hold buffers; sign-off read +0.0502 ns on pass-17's final layout.
+- Release 1.0 carries the resampler fault (C-9) and the untimed `scan_en` (PB-5); no tag carries main's repair yet.
+- Run pass-17's setup miss, -0.000672 ns at `gen_station[2].u_sta_timer.rs_req_reg/D`: ECO round 2 read +0.001 ns on its estimates and sign-off's extraction -0.021 ns; the final ECO stage's sizing alone read +0.036 ns. The path keeps an `sg13g2_nand4_1` into 50.9 fF and an `sg13g2_xnor2_1` into 61.8 fF, cells with no larger size. Pass-18's final ECO stage buffers such drivers; pass-18 measures that change.
+- The clock tree stage clusters leaves by placement, and global placement left `u_core.u_engine.bus_addr[17]_reg` 1,116.8 um from the driver of its leaf net in pass-17 (trial-16d failed on the same pin). The final ECO stage repairs it with a repeater; the tree stage itself is unchanged.
 - Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four (release layout; timing met).
 - A place-stage change (`beec968`: the turned banks' cells moved back by that offset, every cell on an SRAM net held in its bank strip, tie cells beside their pins) cut the SRAM nets' half-perimeters from 251,316 to 99,109 um and the routed wire from 7.92 to 7.29 m (trials 16b and 16d). Its full run, trial-16d (`runs/trial16d.rst`), ended SIGNOFF FAIL on clocks: one leaf pin's slew at 171 ps against 150 ps at the typical corner, and the own report's slow insertion at 3.525 ns against 3.5 ns. The release meets both by under 20 ps. The change is off main (`flow/place.tcl` as at the release) until the tree stages hold a margin there.
 - The worst setup paths end at the engine's bank-bus write registers, which global placement leaves up to 1.3 mm from their logic. Moving them beside their drivers cost reset recovery (trial-16c, `runs/trial16c.rst`, not taken).
