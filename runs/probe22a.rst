@@ -46,7 +46,7 @@ On the final layout of run pass-17
 ----------------------------------
 
 The same script on pass-17's ``6_final.odb`` with sign-off's extraction of each corner (``final_parasitics``), outputs ``runs/probe22a/final17_<corner>.txt``.
-Pass-18 changes 10 cells in its final ECO stage; this probe was not run on its layout.
+Pass-18 changes 10 cells in its final ECO stage. On its final layout the same script gives the same figures at every corner (``runs/probe22a/final18_<corner>.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ Release 1.0 has two faults that main repairs: the resampler starts a re-alignmen
 - Main since `77b0c7b`: capture mode times `scan_en` with its PB-5 input delays (0 and 10 ns against `clk`), sign-off's port budgets list it, and the repair stages repair its hold; the final stage writes no per-mode SDC files (`make views` writes one mode a session).
 - Main since `c1da2cd`: a final ECO stage after the hold stage adds a repeater for each register clock pin over 800 um from its leaf driver, sizes and buffers for setup with a 0.05 ns margin and repairs hold, on sign-off's extraction of ECO round 2's database.
 - Run pass-17 (`runs/pass17.rst`): `make signoff` of `77b0c7b` from an empty build up to the hold stage, continued at `8c88995` from the final ECO stage: SIGNOFF FAIL, 28 checks pass, slack 56 of 57 (func setup at the slow corner -0.000672 ns at one endpoint), routing open on the tool row; clocks 18 of 18, drc 3 of 3, lvs 24 of 24, rtl 7 of 7; own checks pass.
-- Run pass-18 (`runs/pass18.rst`): pass-17's build up to the hold stage, `make signoff` continued at `c1da2cd` from the final ECO stage. It had not ended at this commit; no figure of it stands here.
+- Run pass-18 (`runs/pass18.rst`): pass-17's build up to the hold stage, `make signoff` continued at `c1da2cd` from the final ECO stage. Sign-off so far: slack 57 of 57 (func setup at the slow corner +0.0537 ns, hold +0.0502 ns), clocks 18 of 18, drc 3 of 3, rtl 7 of 7, routing open on the tool row, every other check that has ended passes; own checks pass. LVS had not ended at this commit.
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
 
 ## Targets and results
@@ -53,16 +53,16 @@ The table above is release 1.0's (run pass-16). These are main's figures.
 
 | target | limit | pass-17 (`8c88995`) | pass-18 (`c1da2cd`) |
 |---|---|---|---|
-| setup, func, slow corner | slack 0 | -0.000672 ns at `gen_station[2].u_sta_timer.rs_req_reg/D`, 1 of 18,818 endpoints (sign-off FAIL) | not ended |
-| hold, every mode and corner | slack 0 | +0.0502 ns (sign-off) | not ended |
-| `scan_en` in capture mode, PB-5 | slack 0 at every SE and TE pin | hold +0.288 ns fast, +0.543 typical, +1.044 slow; setup +32.7 ns; 9,101 endpoints (probe-22a on the final layout, sign-off's extraction); sign-off sdc 30 of 30 | not ended |
-| clock-pin slew, typical | 150 ps | clocks 18 of 18 (sign-off) | not ended |
-| clock insertion and skew | 3.5 ns, 0.6 ns | slow 3.464 / 0.467 ns, typical 2.225 / 0.298, fast 1.513 / 0.201 | not ended |
-| utilisation of the core, final | 50 to 54% | 51.8% (47.9% placed) | not ended |
-| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 | not ended |
-| standard-cell power, idle and two stations | 15%, 35% of full load | 7.2%, 27.2% of 49.652 mW | not ended |
-| own checks (flush, gated flops, bank enables, DEF layers, pin check, Liberty) | pass | PASS | not ended |
-| verdict | SIGNOFF PASS | SIGNOFF FAIL (slack); routing open on the tool row | not ended |
+| setup, func, slow corner | slack 0 | -0.000672 ns at `gen_station[2].u_sta_timer.rs_req_reg/D`, 1 of 18,818 endpoints (sign-off FAIL) | +0.0537 ns (sign-off) |
+| hold, every mode and corner | slack 0 | +0.0502 ns (sign-off) | +0.0502 ns (sign-off) |
+| `scan_en` in capture mode, PB-5 | slack 0 at every SE and TE pin | hold +0.288 ns fast, +0.543 typical, +1.044 slow; setup +32.7 ns; 9,101 endpoints (probe-22a on the final layout, sign-off's extraction); sign-off sdc 30 of 30 | the same figures (probe-22a on pass-18's final layout); sign-off sdc 30 of 30 |
+| clock-pin slew, typical | 150 ps | clocks 18 of 18 (sign-off) | clocks 18 of 18 (sign-off) |
+| clock insertion and skew | 3.5 ns, 0.6 ns | slow 3.464 / 0.467 ns, typical 2.225 / 0.298, fast 1.513 / 0.201 | slow 3.464 / 0.467 ns, typical 2.225 / 0.298, fast 1.513 / 0.201 |
+| utilisation of the core, final | 50 to 54% | 51.8% (47.9% placed) | 51.8% (47.9% placed) |
+| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 | drc 3 of 3, lvs not ended at this commit |
+| standard-cell power, idle and two stations | 15%, 35% of full load | 7.2%, 27.2% of 49.652 mW | 7.2%, 27.2% of 49.652 mW |
+| own checks (flush, gated flops, bank enables, DEF layers, pin check, Liberty) | pass | PASS | PASS |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL (slack); routing open on the tool row | not ended at this commit (LVS running) |
 
 ## Closed
 
@@ -90,7 +90,7 @@ The table above is release 1.0's (run pass-16). These are main's figures.
 - Hold margin at the fast corner is +0.023 ns at `gen_station[2]`'s SRAM `A_DIN[37]` in the release layout, under the hold stage's 0.05 ns margin. Cause (probe-15a, `runs/probe15a.rst`): `repair_timing -hold` inserted a buffer there and restored the netlist, which left a placement estimate of 55.81 fF on the flop's output net in place of the extracted 35.27 fF; the stage then read 0.080 ns. The same happened at sign-off's two other endpoints under 0.05 ns.
 - The hold stage on main since `d8abb1c` reads sign-off's extraction again after each repair. In run pass-17 it took the fast corner from +0.042 to +0.051 ns with 2 hold buffers; sign-off read +0.0502 ns on pass-17's final layout.
 - Release 1.0 carries the resampler fault (C-9) and the untimed `scan_en` (PB-5); no tag carries main's repair yet.
-- Run pass-17's setup miss, -0.000672 ns at `gen_station[2].u_sta_timer.rs_req_reg/D`: ECO round 2 read +0.001 ns on its estimates and sign-off's extraction -0.021 ns; the final ECO stage's sizing alone read +0.036 ns. The path keeps an `sg13g2_nand4_1` into 50.9 fF and an `sg13g2_xnor2_1` into 61.8 fF, cells with no larger size. Pass-18's final ECO stage buffers such drivers; pass-18 measures that change.
+- Run pass-17's setup miss, -0.000672 ns at `gen_station[2].u_sta_timer.rs_req_reg/D`: ECO round 2 read +0.001 ns on its estimates and sign-off's extraction -0.021 ns; the final ECO stage's sizing alone read +0.036 ns. The path keeps an `sg13g2_nand4_1` into 50.9 fF and an `sg13g2_xnor2_1` into 61.8 fF, cells with no larger size. Pass-18's final ECO stage buffers such drivers; in run pass-18 sign-off reads +0.0537 ns there and 57 of 57 slack items pass.
 - The clock tree stage clusters leaves by placement, and global placement left `u_core.u_engine.bus_addr[17]_reg` 1,116.8 um from the driver of its leaf net in pass-17 (trial-16d failed on the same pin). The final ECO stage repairs it with a repeater; the tree stage itself is unchanged.
 - Global placement sees every pin of the four turned SRAMs (stations 0, 3, 6, 7) 296.57 um from its place, along both axes: the placer takes a turned instance's centre from its unturned size (probe-16a, `runs/probe16a.rst`). Their tie cells and bank logic follow; after placement those banks' SRAM nets average 252 to 399 um half-perimeter against 46 to 187 um for the other four (release layout; timing met).
 - A place-stage change (`beec968`: the turned banks' cells moved back by that offset, every cell on an SRAM net held in its bank strip, tie cells beside their pins) cut the SRAM nets' half-perimeters from 251,316 to 99,109 um and the routed wire from 7.92 to 7.29 m (trials 16b and 16d). Its full run, trial-16d (`runs/trial16d.rst`), ended SIGNOFF FAIL on clocks: one leaf pin's slew at 171 ps against 150 ps at the typical corner, and the own report's slow insertion at 3.525 ns against 3.5 ns. The release meets both by under 20 ps. The change is off main (`flow/place.tcl` as at the release) until the tree stages hold a margin there.
