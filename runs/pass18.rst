@@ -3,7 +3,7 @@ Run pass-18: the final ECO stage of c1da2cd on run pass-17's build, through sign
 
 Pass-18 is ``make signoff`` in a clean checkout of ``c1da2cd`` (``/work/p18``) whose build folder holds a copy of run pass-17's build up to the hold stage (``5_5_hold.odb``, the extractions and the content stamps; pass-17's final ECO, final, GDS and final extraction left out).
 Pass-17 made those databases from an empty build at ``77b0c7b``; their stage inputs are unchanged at ``c1da2cd``, so make took them as they were and started at the final ECO stage.
-It started at 20:15:17 UTC on 2026-12-26. Sign-off's LVS had not ended when this record was written; the rows below are the checks that had ended.
+It started at 20:15:17 UTC on 2026-12-26. It ended at 22:19:49 UTC, exit status 0: SIGNOFF OPEN, 29 checks pass, routing open on its top_layer item alone (pending tool row). The own checks and the views pass. Sign-off run 3,535 s.
 For the first 53 minutes pass-17's sign-off run, own checks and views ran beside it.
 
 Final ECO stage
@@ -43,7 +43,7 @@ Sign-off
    * - drc
      - PASS 3 of 3
    * - lvs
-     - not ended when this record was written
+     - PASS 24 of 24 (3,318 s into the run)
    * - routing
      - OPEN 5 of 6: top_layer counts the 38 bond pads' TopMetal2 pins (pending tool row; tried again in this run)
    * - lock, design, bench, size, placement, structure, antenna, coverage, crossings, equiv, grid, electrical, parasitics, corners, macros, gatesim, power, ir, mutants

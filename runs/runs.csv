@@ -104,4 +104,4 @@ pass-16,dd422df,signoff,8,120002,95924,2388.96,51.9,0.030,0.00,0.023,0,PASS,1759
 trial-16d,22a9c1a,signoff,8,119862,95924,2388.96,51.8,0.0134,0.00,0.0364,0,PASS,1757500,"main flow (place change beec968, hold change d8abb1c) from pass-16 global placement through make signoff: SIGNOFF FAIL (clocks: slew 171.26 ps > 150 ps at one leaf pin, typical); own clock slow insertion 3.525 ns > 3.5 (skew 0.533); other own checks PASS; place change taken off main; record runs/trial16d.rst",3252
 pass-17,77b0c7b,hold,8,,,2388.96,,-0.021,-0.03,0.051,0,,,"make signoff from an empty build to the hold stage (stage inputs unchanged through c1da2cd); hold stage on sign-off's extraction of ECO round 2: setup -0.021 ns (rs_req_reg), hold fast 0.042 to 0.051 ns, 2 hold buffers; sign-off clocks on ECO round 1's database FAIL 15/18 (232.17 ps at bus_addr[17]_reg/CLK); record runs/pass17.rst",7768
 pass-17,8c88995,signoff,8,119664,,2388.96,51.8,-0.000672,0.00,0.0502,0,PASS,1756729,"continued from the final ECO stage (clock leaf repeater, sizing): SIGNOFF FAIL: 28 pass; slack 56/57 (setup func slow -0.000672 ns at rs_req_reg); routing open (tool row); clocks 18/18; drc 3/3; lvs 24/24; rtl 7/7; own checks PASS (clock slow 3.464/0.467 ns); scan_en capture hold fast +0.288 ns (probe-22a); record runs/pass17.rst",
-pass-18,c1da2cd,signoff,8,119666,,2388.96,51.8,0.0537,0.00,0.0502,0,PASS,,"pass-17's build to the hold stage, make signoff continued at c1da2cd from the final ECO stage (clock leaf repeater, sizing, 2 weak drivers buffered): slack 57/57; clocks 18/18; drc 3/3; rtl 7/7; routing open (tool row); own checks PASS (clock slow 3.464/0.467 ns); LVS not ended when this row was written; record runs/pass18.rst",
+pass-18,c1da2cd,signoff,8,119666,,2388.96,51.8,0.0537,0.00,0.0502,0,PASS,,"pass-17's build to the hold stage, make signoff continued at c1da2cd from the final ECO stage (clock leaf repeater, sizing, 2 weak drivers buffered): slack 57/57; clocks 18/18; drc 3/3; rtl 7/7; routing open (tool row); own checks PASS (clock slow 3.464/0.467 ns); lvs 24/24; SIGNOFF OPEN 29 pass, only routing tool row; make signoff exit 0; sign-off run 3,535 s; record runs/pass18.rst",

@@ -43,3 +43,4 @@ own-check -j 3 power-runs,2026-12-26T21:47:03Z,579,0
 own-check power-ratio,2026-12-26T21:56:42Z,4,0
 own-check ir-map,2026-12-26T21:56:46Z,4,0
 own-check pin-check PIN_DEF=build/flow/6_final.def,2026-12-26T21:56:50Z,3,0
+signoff_record,2026-12-26T21:20:54Z,3535,0

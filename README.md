@@ -17,7 +17,7 @@ Release 1.0 has two faults that main repairs: the resampler starts a re-alignmen
 - Main since `77b0c7b`: capture mode times `scan_en` with its PB-5 input delays (0 and 10 ns against `clk`), sign-off's port budgets list it, and the repair stages repair its hold; the final stage writes no per-mode SDC files (`make views` writes one mode a session).
 - Main since `c1da2cd`: a final ECO stage after the hold stage adds a repeater for each register clock pin over 800 um from its leaf driver, sizes and buffers for setup with a 0.05 ns margin and repairs hold, on sign-off's extraction of ECO round 2's database.
 - Run pass-17 (`runs/pass17.rst`): `make signoff` of `77b0c7b` from an empty build up to the hold stage, continued at `8c88995` from the final ECO stage: SIGNOFF FAIL, 28 checks pass, slack 56 of 57 (func setup at the slow corner -0.000672 ns at one endpoint), routing open on the tool row; clocks 18 of 18, drc 3 of 3, lvs 24 of 24, rtl 7 of 7; own checks pass.
-- Run pass-18 (`runs/pass18.rst`): pass-17's build up to the hold stage, `make signoff` continued at `c1da2cd` from the final ECO stage. Sign-off so far: slack 57 of 57 (func setup at the slow corner +0.0537 ns, hold +0.0502 ns), clocks 18 of 18, drc 3 of 3, rtl 7 of 7, routing open on the tool row, every other check that has ended passes; own checks pass. LVS had not ended at this commit.
+- Run pass-18 (`runs/pass18.rst`): pass-17's build up to the hold stage, `make signoff` continued at `c1da2cd` from the final ECO stage. Sign-off so far: slack 57 of 57 (func setup at the slow corner +0.0537 ns, hold +0.0502 ns), clocks 18 of 18, drc 3 of 3, rtl 7 of 7, routing open on the tool row, every other check that has ended passes; own checks pass. LVS 24 of 24. Verdict SIGNOFF OPEN: 29 checks pass, only routing open on the tool row; make signoff exit 0 at 22:19:49 UTC (sign-off run 3,535 s).
 - Run records are in `runs/`, the run table in `runs/runs.csv`, older status text in `runs/history.rst`.
 
 ## Targets and results
@@ -59,10 +59,10 @@ The table above is release 1.0's (run pass-16). These are main's figures.
 | clock-pin slew, typical | 150 ps | clocks 18 of 18 (sign-off) | clocks 18 of 18 (sign-off) |
 | clock insertion and skew | 3.5 ns, 0.6 ns | slow 3.464 / 0.467 ns, typical 2.225 / 0.298, fast 1.513 / 0.201 | slow 3.464 / 0.467 ns, typical 2.225 / 0.298, fast 1.513 / 0.201 |
 | utilisation of the core, final | 50 to 54% | 51.8% (47.9% placed) | 51.8% (47.9% placed) |
-| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 | drc 3 of 3, lvs not ended at this commit |
+| DRC main rules, density, LVS | clean | drc 3 of 3, lvs 24 of 24 | drc 3 of 3, lvs 24 of 24 |
 | standard-cell power, idle and two stations | 15%, 35% of full load | 7.2%, 27.2% of 49.652 mW | 7.2%, 27.2% of 49.652 mW |
 | own checks (flush, gated flops, bank enables, DEF layers, pin check, Liberty) | pass | PASS | PASS |
-| verdict | SIGNOFF PASS | SIGNOFF FAIL (slack); routing open on the tool row | not ended at this commit (LVS running) |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL (slack); routing open on the tool row | SIGNOFF OPEN: 29 pass; routing open on the tool row only |
 
 ## Closed
 
